@@ -1,0 +1,278 @@
+Interface
+=========
+
+This page lists what you see at the ports and registers of ``cec_engine``.
+The arithmetic, the issue rule and the pipeline are in the specification.
+
+Ports
+-----
+
+Every output comes straight from a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_aclk``
+     - in
+     - 1
+     -
+     - register clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``shot_in_valid``
+     - in
+     - 1
+     - core_clk
+     - input record valid
+   * - ``shot_in_ready``
+     - out
+     - 1
+     - core_clk
+     - intake buffer has a free entry
+   * - ``shot_in_data``
+     - in
+     - 64
+     - core_clk
+     - input record
+   * - ``shot_out_valid``
+     - out
+     - 1
+     - core_clk
+     - output record valid
+   * - ``shot_out_ready``
+     - in
+     - 1
+     - core_clk
+     - deflection sequencer takes the record
+   * - ``shot_out_data``
+     - out
+     - 64
+     - core_clk
+     - corrected record
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 10
+     - axi_aclk
+     - write address channel (byte address)
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - axi_aclk
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - axi_aclk
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 10
+     - axi_aclk
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - axi_aclk
+     - read data channel
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode, bypasses the reset synchronisers
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - scan chain outputs (low in the RTL, wired by scan stitching)
+
+Shot ports
+----------
+
+Both shot ports use valid and ready. A record moves at an edge at which valid
+and ready are both high. A source must hold valid and the record until the
+transfer. The engine holds ``shot_out_valid`` and ``shot_out_data`` until the
+transfer, and ``shot_in_ready`` does not depend on ``shot_in_valid`` in the
+same cycle. Records leave in arrival order.
+
+AXI4-Lite register port
+-----------------------
+
+The port is an AXI4-Lite slave with a 10-bit byte address and 32-bit data,
+without PROT. It handles one transaction at a time.
+
+* A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+  high. ``s_axi_awready`` and ``s_axi_wready`` are then high together for one
+  cycle. The response follows when the write has been performed in the core
+  (for a pausing register, after it has landed).
+* A read is accepted when ``s_axi_arvalid`` is high and no write is waiting.
+  When a write and a read are both waiting on an idle port, the write is taken
+  first.
+* The two low address bits are ignored. Byte lanes whose ``s_axi_wstrb`` bit
+  is low are left unchanged.
+* ``OKAY`` (0) answers every access to a listed address. ``SLVERR`` (2)
+  answers an access to an unlisted address (a read then returns zero) and an
+  accepted access that a core reset cut off.
+* No ready signal is high while either domain is in reset.
+
+Registers
+---------
+
+Offsets are byte addresses. Fields not listed read as zero, and writes to
+them are ignored. A write to a read-only register is ignored and answered with
+OKAY. Kernel coefficients read back sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Pauses issue
+     - Function
+   * - 0x000
+     - ``CONTROL``
+     - W
+     - 0 ``CLEAR``
+     - 0
+     - yes
+     - writing 1 starts a grid clear; reads as zero
+   * - 0x004
+     - ``STATUS``
+     - R
+     - 0 ``CLEAR_BUSY``, 1 ``IDLE``
+     - 0, 1
+     - no
+     - grid clear running; intake buffer, pipeline and output buffer empty
+   * - 0x008
+     - ``ORIGIN_X``
+     - RW
+     - 19:0
+     - 0
+     - yes
+     - X of the grid's lower left corner
+   * - 0x00C
+     - ``ORIGIN_Y``
+     - RW
+     - 19:0
+     - 0
+     - yes
+     - Y of the grid's lower left corner
+   * - 0x010
+     - ``GRID_SHIFT``
+     - RW
+     - 3:0
+     - 10
+     - yes
+     - cell size is 2^GRID_SHIFT units
+   * - 0x014
+     - ``TICK_PRESCALE``
+     - RW
+     - 15:0
+     - 35
+     - no
+     - one tick every TICK_PRESCALE + 1 cycles
+   * - 0x018
+     - ``EXPIRY_INDEX``
+     - RW
+     - 5:0
+     - 48
+     - yes
+     - table index at which a cell has expired
+   * - 0x01C
+     - ``TICK``
+     - R
+     - 11:0
+     - 0
+     - no
+     - current tick
+   * - 0x080 + 4k (k = 0..8)
+     - ``KERNEL_X[k]``
+     - RW
+     - 11:0 signed
+     - 0
+     - yes
+     - X coefficient for neighbourhood position k
+   * - 0x0C0 + 4k (k = 0..8)
+     - ``KERNEL_Y[k]``
+     - RW
+     - 11:0 signed
+     - 0
+     - yes
+     - Y coefficient for neighbourhood position k
+   * - 0x100 + 4k (k = 0..63)
+     - ``DECAY_TABLE[k]``
+     - RW
+     - 15:0
+     - 0
+     - yes
+     - decay factor, 0x8000 is 1.0
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Pausing register write during traffic
+     - Issue stops, the shots in flight finish with the old value, the write
+       lands, issue resumes. Every shot sees either the old or the new value
+       in all of its stages, and the order of shots is kept.
+   * - Grid clear during traffic
+     - Shots issued before the clear see the old grid and finish their centre
+       writes. The clear then zeroes every cell, including those writes. Shots
+       issued after it see an empty grid.
+   * - Register write during a grid clear
+     - A pausing write lands after the clear. A ``TICK_PRESCALE`` write and any
+       read are served at once.
+   * - AXI4-Lite write and read waiting together
+     - The write is taken first.
+   * - Shot centre write and sweep write on one cell
+     - The shot's value stands. The sweep drops its write of that cell.
+   * - Two shots in flight on one cell
+     - The later shot sees the earlier shot's update (forward or
+       substitution), whatever the read distance.
+   * - ``shot_out_ready`` low for a long time
+     - The output buffer fills, issue stops at eight shots in flight, the
+       intake buffer fills and ``shot_in_ready`` falls. Waiting shots are
+       stamped only when they issue.
+   * - Core reset alone
+     - Shot state and registers are lost, the grid is cleared, an accepted
+       AXI4-Lite access that is not yet answered gets SLVERR.
+   * - AXI reset alone
+     - The transaction in progress is dropped without a response. Registers
+       and shots are untouched.
+   * - Access in the first cycle after a reset ends
+     - Held off by the ready signals until the logic behind the port is out
+       of reset, then served normally.

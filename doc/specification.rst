@@ -1,0 +1,447 @@
+Charging-effect correction engine
+=================================
+
+The charging-effect correction engine (``cec_engine``) corrects every shot of
+the variable-shaped-beam writer for the charge that earlier shots left on the
+mask. It keeps a 96 x 96 grid of charge cells. For each shot it reads the 3 x 3
+neighbourhood around the shot's cell, decays every cell to the shot's time,
+adds the shot's own charge to the centre cell and writes it back, and applies
+an X and a Y kernel to the decayed neighbourhood. The corrector adds the two
+offsets to the shot's X and Y and sends the record on to the deflection
+sequencer.
+
+The block is built in IHP SG13G2 with the kit's standard cells and nine
+RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs. It is one flat level. The
+ports and registers are listed in the interface description. This document
+gives the rules that the RTL, the reference model and the testbench share.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - every unit except the AXI4-Lite protocol logic
+   * - ``axi_aclk``
+     - 17.39 ns (57.5 MHz)
+     - ``axi_lite_slave`` and the ``s_axi_*`` ports
+
+``axi_aclk`` is made at chip level by dividing ``core_clk`` by two. It rises
+with every second rising edge of ``core_clk`` and is aligned with it at the
+block pins, so both clocks are synchronous and are timed together. The
+constraints add 100 ps of inter-clock uncertainty for that alignment, which
+integration must hold. No signal crosses between the domains through a
+synchroniser except the asynchronous assertion of a reset.
+
+Each domain has its own active-low reset (``core_rst_n``, ``axi_aresetn``). A
+reset is asserted asynchronously and released through a two-stage
+synchroniser in its own domain. The handshake between the two domains has a
+third reset, asserted while either reset port is low and released through a
+synchroniser in each domain. While ``test_mode`` is high, every synchroniser is
+bypassed and the reset port drives its flip-flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as above
+   * - shift
+     - 1
+     - free, timed as an input
+     - both clock pins at 40 ns (25 MHz) from the tester
+
+Every flip-flop is a scan flip-flop on one of eight chains. Clock gates take
+``scan_en`` on their test enable. The SRAM enable is forced low while
+``test_mode`` or ``scan_en`` is high, so shifting never writes a memory.
+
+Shot records
+------------
+
+Input and output records have the same 64-bit layout. All fields are
+unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:44
+     - X (20 bits)
+   * - 43:24
+     - Y (20 bits)
+   * - 23:16
+     - width W
+   * - 15:8
+     - height H
+   * - 7:0
+     - dose D
+
+The output record carries the corrected X and Y and the input's W, H and D
+unchanged. Records leave in the order in which they arrived.
+
+Charge grid and memory map
+--------------------------
+
+Cell coordinates
+~~~~~~~~~~~~~~~~
+
+The grid covers 96 x 96 cells. A shot's cell is found per axis from the grid
+origin and the grid shift (registers ``ORIGIN_X``, ``ORIGIN_Y`` and
+``GRID_SHIFT``):
+
+* ``cx = (X - ORIGIN_X) >> GRID_SHIFT`` when ``X >= ORIGIN_X``, else the shot
+  is outside the grid,
+* ``cy`` likewise from Y,
+* the centre cell ``(cx, cy)`` is inside the grid when ``0 <= cx <= 95`` and
+  ``0 <= cy <= 95``.
+
+The neighbourhood is the nine cells ``(cx + dx, cy + dy)`` with ``dx`` and
+``dy`` in -1, 0 and +1. Neighbourhood position ``k = 3 (dy + 1) + (dx + 1)``
+numbers them 0 to 8, row by row from the lowest Y, so the centre is ``k = 4``.
+A neighbour outside 0..95 on either axis reads as zero charge and is never
+written.
+
+A shot whose centre cell lies outside the grid leaves the grid unchanged and
+passes with zero offsets, so its output record equals its input record.
+
+Banks, words and halves
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell ``(c, r)`` is stored in
+
+* bank ``3 (r mod 3) + (c mod 3)``,
+* word ``16 (r div 3) + ((c div 3) div 2)`` of that bank,
+* half ``(c div 3) mod 2`` of that word.
+
+Every 3 x 3 neighbourhood therefore reads exactly one word from each of the
+nine banks, and all nine reads are made on one edge.
+
+A cell is 32 bits: the charge in bits 19:0 and the time stamp in bits 31:20.
+The two cells of a word are interleaved bit by bit. SRAM bit ``2i`` holds bit
+``i`` of half 0 and SRAM bit ``2i + 1`` holds bit ``i`` of half 1, so the
+time stamps occupy SRAM bits 63:40. A write drives the new cell on both halves
+of the data input and selects its half with the bit mask.
+
+Arithmetic
+----------
+
+Every quantity below is an exact integer. Division by a power of two rounds
+toward minus infinity (an arithmetic right shift).
+
+Shot charge
+~~~~~~~~~~~
+
+``Q = (W * H * D) >> 4``. The product has 24 bits, so Q fits in 20 bits and
+needs no saturation.
+
+Decay
+~~~~~
+
+The decay table (``DECAY_TABLE[0..63]``) holds unsigned 16-bit factors in
+which 0x8000 is 1.0. For a cell with charge ``C`` and stamp ``Sc``, read by a
+shot with stamp ``S``:
+
+* table index ``i = (S[11:6] - Sc[11:6]) mod 64``,
+* factor ``F = DECAY_TABLE[i]``,
+* decayed charge ``C' = min((C * F) >> 15, 2^20 - 1)``.
+
+The index counts the 64-tick boundaries that lie between the two stamps, not
+the ticks themselves. A cell that is hit many times inside one 64-tick period
+then still decays by exactly one factor per boundary, and a table of the form
+``F[i] = 0x8000 * a^i`` gives the same result however often a cell is
+written.
+
+Centre update
+~~~~~~~~~~~~~
+
+When the centre cell is inside the grid, it is written back as charge
+``min(C'_centre + Q, 2^20 - 1)`` with the shot's stamp ``S``.
+
+Offsets
+~~~~~~~
+
+The X kernel ``KERNEL_X[0..8]`` and the Y kernel ``KERNEL_Y[0..8]`` hold
+signed 12-bit coefficients, indexed by neighbourhood position. With ``C'_k``
+the decayed charge at position k (zero outside the grid):
+
+* ``OX = clamp((sum over k of KERNEL_X[k] * C'_k) >> 12, -2^19, 2^19 - 1)``,
+* ``OY`` likewise with ``KERNEL_Y``,
+* corrected ``X = clamp(X + OX, 0, 2^20 - 1)``, and likewise for Y.
+
+The sum of nine products needs 37 bits with sign. OX and OY are zero for a
+shot whose centre is outside the grid.
+
+Time stamps
+-----------
+
+Tick counter
+~~~~~~~~~~~~
+
+A 12-bit tick counter advances once every ``TICK_PRESCALE + 1`` core cycles.
+It is held at zero with its prescale count while the core domain is in reset
+and during the grid clear that follows every core reset. In the first cycle in
+which ``shot_in_ready`` is high after a core reset, the tick and the prescale
+count are both zero. At every later edge the prescale count is compared with
+``TICK_PRESCALE``: when it is equal or greater, it returns to zero and the tick
+advances by one (modulo 4096), else it advances by one. With a constant
+prescaler the tick in cycle ``n`` after that first cycle is therefore
+``floor(n / (TICK_PRESCALE + 1)) mod 4096``. Writing ``TICK_PRESCALE`` does not
+restart the count.
+
+Stamp at issue
+~~~~~~~~~~~~~~
+
+A shot is stamped when it leaves the intake buffer, not when it is accepted:
+its stamp is the tick in the cycle that ends with its issue edge (see
+Issue). A shot that waits in the intake buffer behind a stalled output
+therefore carries the time at which it reads the grid, and no shot ever reads
+a cell with a stamp later than its own.
+
+Expiry sweep
+~~~~~~~~~~~~
+
+A 12-bit stamp aliases after 4096 ticks, so an old cell could look young. To
+avoid that, every bank sweeps its 512 words in a loop, in the edges that carry
+no shot access to that bank (free edges, defined under Issue). The sweep reads
+a word at a free edge and notes the tick at that edge. A cell whose index
+against that tick, ``(tick[11:6] - Sc[11:6]) mod 64``, is at or above
+``EXPIRY_INDEX`` has expired. The sweep writes every expired cell of the word
+back as zero charge with the noted tick as its stamp, at a later free edge at
+least two edges after its read, using the bit mask. It drops the write of a
+cell when a shot's centre write to that cell lands after the sweep's read and
+before its write. A word with no expired cell is not written.
+
+Programming rules that keep the results independent of the sweep:
+
+* ``DECAY_TABLE[i]`` must be zero for every ``i >= EXPIRY_INDEX``. Change
+  ``EXPIRY_INDEX`` only between a grid clear and the next shot.
+* ``TICK_PRESCALE`` must be at least the least prescaler below.
+
+With those rules an expired cell contributes zero whether or not the sweep has
+reached it, so no output depends on when the sweep passes. The reference model
+therefore has no sweep. It keeps unbounded stamps and uses the factor
+``DECAY_TABLE[i]`` for ``i = floor(S / 64) - floor(Sc / 64)`` when ``i < 64``,
+and zero otherwise.
+
+Least prescaler
+~~~~~~~~~~~~~~~
+
+A cell's index lies between ``EXPIRY_INDEX`` and 63 for exactly
+``(64 - EXPIRY_INDEX) * 64`` ticks, and the sweep must visit its word inside
+that window. The issue rule below leaves every bank a free edge at least once
+in every 34 edges. A sweep step (a read, then a write at least two edges
+later) therefore takes at most 70 edges, and a full pass of 512 words at most
+35,840 edges. The window must hold a full pass plus one step:
+
+``(64 - EXPIRY_INDEX) * 64 * (TICK_PRESCALE + 1) >= 35,910``
+
+At the reset value ``EXPIRY_INDEX = 48`` this gives ``TICK_PRESCALE >= 35``,
+which is its reset value. One tick is then 36 cycles (313 ns at 115 MHz), one
+table step 2,304 cycles (20.0 us) and the whole stamp range 147,456 cycles
+(1.28 ms).
+
+Issue and the pipeline
+----------------------
+
+Edges are rising edges of ``core_clk``. A shot is accepted at the edge at which
+``shot_in_valid`` and ``shot_in_ready`` are both high, and its record is
+written into the intake buffer at that edge. The buffer holds eight records.
+``shot_in_ready`` comes from a flip-flop and is high in every cycle in which
+the buffer has a free entry (it is low during reset and the reset's grid
+clear).
+
+Issue
+~~~~~
+
+The router takes records from the intake buffer in order. The edge at which it
+takes one is the shot's issue edge ``I``. Every bank samples the shot's read
+address at the read edge ``R = I + 1``, and the centre cell is written at
+``R + 5``. Every issued shot reads all nine banks at its read edge, whether or
+not its cells lie in the grid. Only a shot whose centre is inside the grid
+makes a centre write.
+
+The engine issues at the edge that ends cycle ``c`` when all of the following
+hold in cycle ``c``:
+
+#. The intake buffer is not empty. A record accepted at the edge that ends
+   cycle ``a`` can issue at the edge that ends cycle ``a + 1`` at the
+   earliest.
+#. At least ``INTERVAL`` edges have passed since the previous issue edge
+   (``INTERVAL = ceil(18 / LANES)``, 2 for 9 lanes and 3 for 6 to 8 lanes).
+#. There was no issue at the edge that ends cycle ``c - 5``. Otherwise the new
+   read would fall on that shot's centre write edge.
+#. Fewer than eight shots are in flight, counting every shot issued at an
+   earlier edge and not yet handed over at ``shot_out_valid`` and
+   ``shot_out_ready`` at an earlier edge. The output buffer has eight entries,
+   so it can never overflow.
+#. No register write or grid clear is pending or running (see Register
+   writes).
+#. No bank has a busy run of 30 or more (sweep guarantee).
+
+An edge is busy for a bank when it carries a shot read (any shot) or a centre
+write into that bank. A bank's busy run in cycle ``c`` is the number of
+consecutive busy edges for that bank that end with the edge that starts cycle
+``c`` (zero when that edge was free). Condition 6 only acts when one bank is
+the centre of nearly every shot for 30 edges, and then costs two issue edges.
+The random workloads of a mask pattern never meet it.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+     - Unit
+   * - A
+     - record written into the intake buffer
+     - ``shot_intake``
+   * - I (at least A + 1)
+     - stamp, cell coordinates and range flags registered
+     - ``grid_router``
+   * - R = I + 1
+     - bank addresses, half, centre and hazard flags at the SRAM pins; read
+       sampled; shot charge Q registered
+     - ``grid_router``, ``charge_bank``
+   * - R + 1
+     - read word captured beside the SRAM
+     - ``charge_bank``
+   * - R + 2
+     - half select, substitution, table index, table lookup
+     - ``charge_bank``, ``decay_table``
+   * - R + 3
+     - decay product registered (the loop forward enters here)
+     - ``charge_bank``
+   * - R + 4
+     - shift, saturation and charge add into the result register; decayed
+       charges out
+     - ``charge_bank``
+   * - R + 5
+     - centre cell written; decayed charges rotated into neighbourhood order
+     - ``charge_bank``, ``neighborhood_rotator``
+   * - R + 6 to R + 8
+     - lane products (X then Y) and sums
+     - ``offset_predictor``
+   * - R + 9 = I + 10
+     - corrected record written into the output buffer
+     - ``shot_corrector``
+
+With 6 to 8 lanes the predictor needs one more edge and the record is written
+into the output buffer at ``I + 11``. ``shot_out_valid`` comes from a
+flip-flop. It is high in the cycle after the edge that writes a record into an
+empty output buffer, and stays high while the buffer holds a record.
+
+Hazards
+~~~~~~~
+
+A later shot B may read a cell that an earlier shot A updates as its centre.
+Both lie in the same bank, because a cell always lives in one bank. The later
+shot must see the value that A wrote. The bank supplies it by read distance
+``d = R_B - R_A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Source of the cell for B
+   * - 2
+     - forward from A's result register into the multiplier input
+   * - 3 or 4
+     - substitution from the result register at R + 2
+   * - 5
+     - never issued (condition 3)
+   * - 6 or more
+     - the SRAM, which A wrote at R_A + 5
+
+When several shots in flight have updated the same cell, B sees the latest of
+them. A shot that updates the other half of the same word, or another word of
+the same bank, needs no bypass, because the bit mask leaves every other cell of
+the word untouched.
+
+The forward path is the bank loop: result register, forward mux, 20 x 16
+multiply, product register, shift, add and saturation, result register. It
+spans two edges and cannot be cut further, because shots two edges apart must
+see each other. The forwarded cell's factor depends only on the two shots'
+stamps, so it is looked up early through the table's tenth read port.
+
+Latency
+~~~~~~~
+
+Latency is counted from the input handshake edge to the output handshake
+edge, with ``shot_out_ready`` high. A shot that finds the engine idle issues
+at ``A + 1``, enters the output buffer at ``A + 11`` and is handed over at
+``A + 12``, so its latency is 12 cycles with 9 lanes (13 with 6 to 8). A shot
+that waits in the intake buffer is delayed by its issue edge. With shots
+offered at the service rate (one per ``INTERVAL`` cycles) no shot waits, and
+the bound of 14 cycles holds with 9 lanes. A burst that arrives faster than
+the service rate queues, and shot ``j`` of a burst offered every cycle to an
+idle engine is handed over ``12 + j`` cycles after its acceptance with 9
+lanes, as long as the intake buffer has room.
+
+Register writes and grid clear
+------------------------------
+
+A write to ``KERNEL_X``, ``KERNEL_Y``, ``DECAY_TABLE``, ``ORIGIN_X``,
+``ORIGIN_Y``, ``GRID_SHIFT`` or ``EXPIRY_INDEX`` pauses issue. It lands once
+every issued shot has entered the output buffer, and issue then resumes. Every
+shot therefore uses one consistent set of registers: shots issued before the
+landing use the old values in every stage, and shots issued after it use the
+new ones. The AXI4-Lite write response is sent after the landing. Writes to
+``TICK_PRESCALE`` and reads of any register do not pause issue.
+
+A grid clear (``CONTROL.CLEAR``) also pauses issue. It waits until the last
+issued shot has made its centre write, then writes zero (charge 0, stamp 0)
+into every word of every bank, one word per bank per edge, which takes 512
+cycles. Issue resumes after the last clear write. ``STATUS.CLEAR_BUSY`` is high
+from the moment the clear starts until it ends, and the write response is sent
+when it starts. A pausing register write that arrives during a clear lands
+after it. The sweep is idle during a clear, and a sweep write still pending
+when the clear starts is dropped.
+
+Resets
+------
+
+A core reset alone (``core_rst_n`` low, ``axi_aresetn`` high):
+
+* flushes the intake buffer, the pipeline and the output buffer,
+* returns every register to its reset value, so the kernels, the decay table
+  and the origin are zero and shots pass unchanged,
+* holds ``shot_in_ready`` and ``shot_out_valid`` low from the assertion,
+* runs a grid clear after its release, with ``shot_in_ready`` low until the
+  clear ends, and restarts the tick counter then,
+* clears both ends of the register handshake, so the AXI4-Lite side accepts
+  no address or data until both domains are out of reset. A write or read that
+  the AXI4-Lite side has accepted and not yet answered is answered with
+  SLVERR (read data zero).
+
+An AXI reset alone (``axi_aresetn`` low, ``core_rst_n`` high):
+
+* returns the AXI4-Lite interface to idle and drops the transaction in
+  progress without a response,
+* clears both ends of the register handshake, so a write that has not landed
+  in the core is dropped and a pause that it started ends,
+* leaves the register file and the shot stream untouched.
+
+No port accepts a transfer while the logic behind it is in reset. The
+AXI4-Lite ready signals are low while either domain is in reset and until
+both handshake synchronisers have released.
+
+Lanes
+-----
+
+``LANES`` sets the number of multiply-accumulate lanes (6 to 9). The 18
+coefficient products of a shot are spread over ``INTERVAL`` cycles. With 9
+lanes a shot is accepted every two cycles (57.5 Mshot/s), and with 6 to 8
+lanes every three (38.3 Mshot/s). The block is built with 9 lanes.
