@@ -401,12 +401,13 @@ landing use the old values in every stage, and shots issued after it use the
 new ones. The AXI4-Lite write response is sent after the landing. Writes to
 ``TICK_PRESCALE`` and reads of any register do not pause issue.
 
-A grid clear (``CONTROL.CLEAR``) also pauses issue. It waits until the last
-issued shot has made its centre write, then writes zero (charge 0, stamp 0)
-into every word of every bank, one word per bank per edge, which takes 512
-cycles. Issue resumes after the last clear write. ``STATUS.CLEAR_BUSY`` is high
-from the moment the clear starts until it ends, and the write response is sent
-when it starts. A pausing register write that arrives during a clear lands
+A grid clear (``CONTROL.CLEAR``) also pauses issue. Like a register write it
+waits until every issued shot has entered the output buffer, so the last
+centre write has landed. It then writes zero (charge 0, stamp 0) into every
+word of every bank, one word per bank per edge, which takes 512 cycles. Issue
+resumes after the last clear write. ``STATUS.CLEAR_BUSY`` is high from the
+moment the clear starts until it ends, also during the clear that follows a
+core reset, and the write response is sent when the clear starts. A pausing register write that arrives during a clear lands
 after it. The sweep is idle during a clear, and a sweep write still pending
 when the clear starts is dropped.
 

@@ -1,0 +1,279 @@
+// Register file
+
+module cec_registers (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            handshake_rst_n,
+  input  logic            scan_en,
+  input  logic            request_toggle,
+  input  logic            request_write,
+  input  logic [7:0]      request_address,
+  input  logic [31:0]     request_wdata,
+  input  logic [3:0]      request_wstrb,
+  output logic            acknowledge_toggle,
+  output logic [31:0]     acknowledge_rdata,
+  output logic            acknowledge_error,
+  output logic [19:0]     origin_x,
+  output logic [19:0]     origin_y,
+  output logic [3:0]      grid_shift,
+  output logic [15:0]     tick_prescale,
+  output logic [5:0]      expiry_index,
+  output logic [9*12-1:0] kernel_x,
+  output logic [9*12-1:0] kernel_y,
+  output logic            table_write_enable,
+  output logic [5:0]      table_write_index,
+  output logic [15:0]     table_write_data,
+  output logic [5:0]      table_read_index,
+  input  logic [15:0]     table_read_data,
+  output logic            hold_request,
+  input  logic            drained,
+  output logic            clear_start,
+  input  logic            clear_busy,
+  input  logic            engine_idle,
+  input  logic [11:0]     tick
+);
+
+  // Word addresses
+  localparam logic [7:0] ADDRESS_CONTROL       = 8'h00;
+  localparam logic [7:0] ADDRESS_STATUS        = 8'h01;
+  localparam logic [7:0] ADDRESS_ORIGIN_X      = 8'h02;
+  localparam logic [7:0] ADDRESS_ORIGIN_Y      = 8'h03;
+  localparam logic [7:0] ADDRESS_GRID_SHIFT    = 8'h04;
+  localparam logic [7:0] ADDRESS_TICK_PRESCALE = 8'h05;
+  localparam logic [7:0] ADDRESS_EXPIRY_INDEX  = 8'h06;
+  localparam logic [7:0] ADDRESS_TICK          = 8'h07;
+  localparam logic [3:0] PAGE_KERNEL_X         = 4'h2;
+  localparam logic [3:0] PAGE_KERNEL_Y         = 4'h3;
+  localparam logic [1:0] PAGE_TABLE            = 2'b01;
+
+  // Decode
+  logic [3:0] coefficient;
+  logic       select_control;
+  logic       select_status;
+  logic       select_origin_x;
+  logic       select_origin_y;
+  logic       select_grid_shift;
+  logic       select_tick_prescale;
+  logic       select_expiry_index;
+  logic       select_tick;
+  logic       select_kernel_x;
+  logic       select_kernel_y;
+  logic       select_table;
+  logic       listed;
+
+  assign coefficient = request_address[3:0];
+  assign select_control = request_address == ADDRESS_CONTROL;
+  assign select_status = request_address == ADDRESS_STATUS;
+  assign select_origin_x = request_address == ADDRESS_ORIGIN_X;
+  assign select_origin_y = request_address == ADDRESS_ORIGIN_Y;
+  assign select_grid_shift = request_address == ADDRESS_GRID_SHIFT;
+  assign select_tick_prescale = request_address == ADDRESS_TICK_PRESCALE;
+  assign select_expiry_index = request_address == ADDRESS_EXPIRY_INDEX;
+  assign select_tick = request_address == ADDRESS_TICK;
+  assign select_kernel_x = request_address[7:4] == PAGE_KERNEL_X && coefficient < 4'd9;
+  assign select_kernel_y = request_address[7:4] == PAGE_KERNEL_Y && coefficient < 4'd9;
+  assign select_table = request_address[7:6] == PAGE_TABLE;
+  assign listed = request_address[7:3] == 5'd0 || select_kernel_x || select_kernel_y || select_table;
+
+  // Read value
+  assign table_read_index = request_address[5:0];
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (select_status) begin
+      read_value[1:0] = {engine_idle, clear_busy};
+    end
+    if (select_origin_x) begin
+      read_value[19:0] = origin_x;
+    end
+    if (select_origin_y) begin
+      read_value[19:0] = origin_y;
+    end
+    if (select_grid_shift) begin
+      read_value[3:0] = grid_shift;
+    end
+    if (select_tick_prescale) begin
+      read_value[15:0] = tick_prescale;
+    end
+    if (select_expiry_index) begin
+      read_value[5:0] = expiry_index;
+    end
+    if (select_tick) begin
+      read_value[11:0] = tick;
+    end
+    if (select_kernel_x) begin
+      read_value = 32'($signed(kernel_x[12*coefficient +: 12]));
+    end
+    if (select_kernel_y) begin
+      read_value = 32'($signed(kernel_y[12*coefficient +: 12]));
+    end
+    if (select_table) begin
+      read_value[15:0] = table_read_data;
+    end
+  end
+
+  // Merge the write data by byte lane
+  // No writable field reaches beyond bit 19
+  logic [19:0] byte_mask;
+  logic [19:0] write_value;
+
+  assign byte_mask = {{4{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
+  assign write_value = (request_wdata[19:0] & byte_mask) | (read_value[19:0] & ~byte_mask);
+
+  // Request handshake
+  logic request_seen;
+  logic pending;
+  logic clear_requested;
+  logic pausing;
+  logic land;
+  logic respond;
+  logic commit;
+
+  assign pending = request_seen != acknowledge_toggle;
+  assign clear_requested = select_control && request_wstrb[0] && request_wdata[0];
+  assign pausing = request_write && (clear_requested || select_origin_x || select_origin_y || select_grid_shift
+                                     || select_expiry_index || select_kernel_x || select_kernel_y || select_table);
+  assign land = hold_request && drained && !clear_busy;
+  assign respond = pending && (!pausing || land);
+  assign commit = respond && request_write;
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      request_seen <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      acknowledge_rdata <= '0;
+      acknowledge_error <= 1'b0;
+      hold_request <= 1'b0;
+    end else begin
+      request_seen <= request_toggle;
+      if (respond) begin
+        acknowledge_toggle <= request_seen;
+        acknowledge_rdata <= read_value;
+        acknowledge_error <= !listed;
+      end
+      if (land) begin
+        hold_request <= 1'b0;
+      end else if (pending && pausing) begin
+        hold_request <= 1'b1;
+      end
+    end
+  end
+
+  // Grid clear and decay table strobes
+  assign clear_start = commit && clear_requested;
+  assign table_write_enable = commit && select_table;
+  assign table_write_index = request_address[5:0];
+  assign table_write_data = write_value[15:0];
+
+  // Origin and prescaler, clock gated
+  // Every clock gate is also open while rst_n is low. A reset that is low
+  // from power-up gives the flops no edge, so in simulation they reset only
+  // at a clock edge, and a closed gate would keep their start value.
+  logic origin_x_clk;
+  logic origin_y_clk;
+  logic tick_prescale_clk;
+
+  cec_clock_gate u_origin_x_gate (
+    .clk       (clk),
+    .enable    ((commit && select_origin_x) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (origin_x_clk)
+  );
+
+  cec_clock_gate u_origin_y_gate (
+    .clk       (clk),
+    .enable    ((commit && select_origin_y) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (origin_y_clk)
+  );
+
+  cec_clock_gate u_tick_prescale_gate (
+    .clk       (clk),
+    .enable    ((commit && select_tick_prescale) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tick_prescale_clk)
+  );
+
+  always_ff @(posedge origin_x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_x <= '0;
+    end else begin
+      origin_x <= write_value[19:0];
+    end
+  end
+
+  always_ff @(posedge origin_y_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_y <= '0;
+    end else begin
+      origin_y <= write_value[19:0];
+    end
+  end
+
+  always_ff @(posedge tick_prescale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_prescale <= 16'd35;
+    end else begin
+      tick_prescale <= write_value[15:0];
+    end
+  end
+
+  // Grid shift and expiry index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_shift <= 4'd10;
+      expiry_index <= 6'd48;
+    end else begin
+      if (commit && select_grid_shift) begin
+        grid_shift <= write_value[3:0];
+      end
+      if (commit && select_expiry_index) begin
+        expiry_index <= write_value[5:0];
+      end
+    end
+  end
+
+  // Kernel coefficients, one clock gate each
+  for (genvar k = 0; k < 9; k++) begin : g_kernel
+    logic        kernel_x_clk;
+    logic        kernel_y_clk;
+    logic [11:0] coefficient_x;
+    logic [11:0] coefficient_y;
+
+    cec_clock_gate u_kernel_x_gate (
+      .clk       (clk),
+      .enable    ((commit && select_kernel_x && coefficient == 4'(k)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (kernel_x_clk)
+    );
+
+    cec_clock_gate u_kernel_y_gate (
+      .clk       (clk),
+      .enable    ((commit && select_kernel_y && coefficient == 4'(k)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (kernel_y_clk)
+    );
+
+    always_ff @(posedge kernel_x_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient_x <= '0;
+      end else begin
+        coefficient_x <= write_value[11:0];
+      end
+    end
+
+    always_ff @(posedge kernel_y_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient_y <= '0;
+      end else begin
+        coefficient_y <= write_value[11:0];
+      end
+    end
+
+    assign kernel_x[12*k +: 12] = coefficient_x;
+    assign kernel_y[12*k +: 12] = coefficient_y;
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// Decay factor table
+
+module decay_table (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          write_enable,
+  input  logic [5:0]    write_index,
+  input  logic [15:0]   write_data,
+  input  logic [9*6-1:0] bank_index,
+  output logic [9*16-1:0] bank_factor,
+  input  logic [5:0]    forward_index,
+  output logic [15:0]   forward_factor,
+  input  logic [5:0]    read_index,
+  output logic [15:0]   read_data
+);
+
+  logic [64*16-1:0] factor;
+
+  // Entries
+  // Each entry has its own clock gate, so a write needs no hold mux on the
+  // 1024 table flops.
+  for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] value;
+
+    cec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((write_enable && write_index == 6'(entry)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= write_data;
+      end
+    end
+
+    assign factor[16*entry +: 16] = value;
+  end
+
+  // Bank ports
+  for (genvar bank = 0; bank < 9; bank++) begin : g_bank_port
+    assign bank_factor[16*bank +: 16] = factor[16*bank_index[6*bank +: 6] +: 16];
+  end
+
+  // Forward and register ports
+  assign forward_factor = factor[16*forward_index +: 16];
+  assign read_data = factor[16*read_index +: 16];
+
+endmodule

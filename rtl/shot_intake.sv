@@ -1,0 +1,129 @@
+// Shot intake buffer and tick counter
+
+module shot_intake (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        intake_enable,
+  input  logic        shot_in_valid,
+  input  logic [63:0] shot_in_data,
+  input  logic        head_take,
+  input  logic [15:0] tick_prescale,
+  output logic        shot_in_ready,
+  output logic        head_valid,
+  output logic [63:0] head_record,
+  output logic [11:0] tick,
+  output logic        empty
+);
+
+  localparam int DEPTH = 8;
+
+  logic [63:0]      entry [DEPTH];
+  logic [DEPTH-1:0] write_slot;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [3:0]       occupancy;
+  logic             accept;
+
+  assign accept = shot_in_valid & shot_in_ready;
+
+  // Entries
+  // The port data goes straight to the entry flops. write_slot already
+  // carries shot_in_ready, so shot_in_valid passes one AND-OR gate to the
+  // gate enable and nothing else, because the port leaves under 2.8 ns.
+  // The gates also open while rst_n is low. A reset that is low from
+  // power-up gives the flops no edge, so in simulation they reset only at a
+  // clock edge, and a closed gate would keep their start value.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] stored;
+
+    cec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((shot_in_valid & write_slot[i]) | !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= shot_in_data;
+      end
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // Occupancy and ready
+  // Every next-state value is prepared for both outcomes of accept, so the
+  // port input only selects between them.
+  logic [3:0]       occupancy_kept;
+  logic [3:0]       occupancy_next;
+  logic             ready_if_accept;
+  logic             ready_if_idle;
+  logic             ready_next;
+  logic [2:0]       write_pointer_next;
+  logic [DEPTH-1:0] slot_if_accept;
+  logic [DEPTH-1:0] slot_if_idle;
+  logic [DEPTH-1:0] write_slot_next;
+
+  assign occupancy_kept = occupancy - {3'b000, head_take};
+  assign ready_if_accept = intake_enable & (occupancy_kept < 4'd7);
+  assign ready_if_idle = intake_enable & (occupancy_kept < 4'd8);
+  assign slot_if_accept = ready_if_accept ? DEPTH'(1) << (write_pointer + 3'd1) : '0;
+  assign slot_if_idle = ready_if_idle ? DEPTH'(1) << write_pointer : '0;
+
+  assign occupancy_next = accept ? occupancy_kept + 4'd1 : occupancy_kept;
+  assign ready_next = accept ? ready_if_accept : ready_if_idle;
+  assign write_pointer_next = accept ? write_pointer + 3'd1 : write_pointer;
+  assign write_slot_next = accept ? slot_if_accept : slot_if_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      shot_in_ready <= 1'b0;
+      write_pointer <= '0;
+      write_slot <= '0;
+      read_pointer <= '0;
+    end else begin
+      occupancy <= occupancy_next;
+      shot_in_ready <= ready_next;
+      write_pointer <= write_pointer_next;
+      write_slot <= write_slot_next;
+      read_pointer <= read_pointer + {2'b00, head_take};
+    end
+  end
+
+  // Head of the buffer
+  assign head_valid = occupancy != 4'd0;
+  assign empty = occupancy == 4'd0;
+  assign head_record = entry[read_pointer];
+
+  // Tick counter
+  // The count stays at zero until the first cycle with shot_in_ready high,
+  // and runs from the edge that ends that cycle.
+  logic        tick_running;
+  logic [15:0] prescale_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_running <= 1'b0;
+      prescale_count <= '0;
+      tick <= '0;
+    end else if (tick_running | shot_in_ready) begin
+      tick_running <= 1'b1;
+      if (prescale_count >= tick_prescale) begin
+        prescale_count <= '0;
+        tick <= tick + 12'd1;
+      end else begin
+        prescale_count <= prescale_count + 16'd1;
+      end
+    end
+  end
+
+  // Check the router's take
+  assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
+
+endmodule
