@@ -558,8 +558,8 @@ module cec_engine #(
   logic [63:0]     neighbor_record;
   logic            neighbor_inside;
   logic            offset_valid;
-  logic [19:0]     offset_x;
-  logic [19:0]     offset_y;
+  logic [24:0]     scaled_x;
+  logic [24:0]     scaled_y;
   logic [63:0]     offset_record;
   logic            offset_inside;
   logic            output_empty;
@@ -591,8 +591,8 @@ module cec_engine #(
     .kernel_x        (kernel_x),
     .kernel_y        (kernel_y),
     .out_valid       (offset_valid),
-    .offset_x        (offset_x),
-    .offset_y        (offset_y),
+    .scaled_x        (scaled_x),
+    .scaled_y        (scaled_y),
     .out_record      (offset_record),
     .out_inside      (offset_inside)
   );
@@ -604,8 +604,8 @@ module cec_engine #(
     .in_valid         (offset_valid),
     .in_record        (offset_record),
     .in_inside        (offset_inside),
-    .offset_x         (offset_x),
-    .offset_y         (offset_y),
+    .scaled_x         (scaled_x),
+    .scaled_y         (scaled_y),
     .shot_out_ready   (shot_out_ready),
     .shot_out_valid   (shot_out_valid),
     .shot_out_data    (shot_out_data),

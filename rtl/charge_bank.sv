@@ -325,14 +325,14 @@ module charge_bank (
 
   // Expiry sweep
   // The sweep uses only edges that carry no shot access and no clear. The
-  // expired mask is taken straight from the capture register when the edge
-  // two after the read is free, and from sweep_expired after that.
+  // expired mask is registered before the write, so the SRAM enable and bit
+  // mask come from flops; the SRAM wants 1.3 ns of enable setup at slow.
   assign edge_free = !clear_active & !read_valid & !write_valid;
   assign expired_now[0] = (sweep_tick[11:6] - cell_even[31:26]) >= expiry_index;
   assign expired_now[1] = (sweep_tick[11:6] - cell_odd[31:26]) >= expiry_index;
-  assign sweep_mask = (sweep_state == SWEEP_EVALUATE ? expired_now : sweep_expired) & ~sweep_dropped;
+  assign sweep_mask = sweep_expired & ~sweep_dropped;
   assign sweep_read = edge_free & (sweep_state == SWEEP_IDLE);
-  assign sweep_write = edge_free & ((sweep_state == SWEEP_EVALUATE) | (sweep_state == SWEEP_PENDING)) & (|sweep_mask);
+  assign sweep_write = edge_free & (sweep_state == SWEEP_PENDING) & (|sweep_mask);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,13 +355,19 @@ module charge_bank (
         SWEEP_CAPTURE: begin
           sweep_state <= SWEEP_EVALUATE;
         end
-        default: begin
-          sweep_expired <= sweep_mask;
-          if (sweep_mask == 2'b00 || edge_free) begin
+        SWEEP_EVALUATE: begin
+          sweep_expired <= expired_now;
+          if (expired_now == 2'b00) begin
             sweep_state <= SWEEP_IDLE;
             sweep_word <= sweep_word + 9'd1;
           end else begin
             sweep_state <= SWEEP_PENDING;
+          end
+        end
+        default: begin
+          if (sweep_mask == 2'b00 || edge_free) begin
+            sweep_state <= SWEEP_IDLE;
+            sweep_word <= sweep_word + 9'd1;
           end
         end
       endcase

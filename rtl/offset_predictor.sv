@@ -12,8 +12,8 @@ module offset_predictor #(
   input  logic [9*12-1:0]     kernel_x,
   input  logic [9*12-1:0]     kernel_y,
   output logic                out_valid,
-  output logic signed [19:0]  offset_x,
-  output logic signed [19:0]  offset_y,
+  output logic signed [24:0]  scaled_x,
+  output logic signed [24:0]  scaled_y,
   output logic [63:0]         out_record,
   output logic                out_inside
 );
@@ -21,17 +21,12 @@ module offset_predictor #(
   localparam int INTERVAL = (18 + LANES - 1) / LANES;
   localparam int LAST = INTERVAL - 1;
 
-  // Scale and clamp a kernel sum
-  function automatic logic signed [19:0] saturate(input logic signed [36:0] sum);
-    logic signed [24:0] scaled;
-    scaled = 25'(sum >>> 12);
-    if (scaled > 25'sd524287) begin
-      saturate = 20'sh7FFFF;
-    end else if (scaled < -25'sd524288) begin
-      saturate = 20'sh80000;
-    end else begin
-      saturate = scaled[19:0];
-    end
+  // Scale a kernel sum
+  // The sum of nine products has 37 bits, so the scaled value has 25 and
+  // loses nothing. The corrector clamps it to 20 bits, because the clamp does
+  // not fit behind the adder tree in this cycle.
+  function automatic logic signed [24:0] scale(input logic signed [36:0] sum);
+    scale = 25'(sum >>> 12);
   endfunction
 
   // Phase of each shot
@@ -122,14 +117,14 @@ module offset_predictor #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        offset_x <= '0;
-        offset_y <= '0;
+        scaled_x <= '0;
+        scaled_y <= '0;
       end else begin
         if (sum_phase[0]) begin
-          offset_x <= in_inside ? saturate(sum) : '0;
+          scaled_x <= in_inside ? scale(sum) : '0;
         end
         if (sum_phase[1]) begin
-          offset_y <= out_inside ? saturate(sum) : '0;
+          scaled_y <= out_inside ? scale(sum) : '0;
         end
       end
     end
@@ -158,14 +153,14 @@ module offset_predictor #(
       if (!rst_n) begin
         accumulator_x <= '0;
         accumulator_y <= '0;
-        offset_x <= '0;
-        offset_y <= '0;
+        scaled_x <= '0;
+        scaled_y <= '0;
       end else begin
         accumulator_x <= sum_x;
         accumulator_y <= sum_y;
         if (sum_phase[LAST]) begin
-          offset_x <= out_inside ? saturate(sum_x) : '0;
-          offset_y <= out_inside ? saturate(sum_y) : '0;
+          scaled_x <= out_inside ? scale(sum_x) : '0;
+          scaled_y <= out_inside ? scale(sum_y) : '0;
         end
       end
     end

@@ -7,8 +7,8 @@ module shot_corrector (
   input  logic        in_valid,
   input  logic [63:0] in_record,
   input  logic        in_inside,
-  input  logic [19:0] offset_x,
-  input  logic [19:0] offset_y,
+  input  logic [24:0] scaled_x,
+  input  logic [24:0] scaled_y,
   input  logic        shot_out_ready,
   output logic        shot_out_valid,
   output logic [63:0] shot_out_data,
@@ -20,15 +20,30 @@ module shot_corrector (
   // buffer, so the port is driven straight from the head register.
   localparam int QUEUE_DEPTH = 7;
 
+  // Clamp a scaled offset to 20 bits
+  function automatic logic signed [19:0] saturate(input logic signed [24:0] scaled);
+    if (scaled > 25'sd524287) begin
+      saturate = 20'sh7FFFF;
+    end else if (scaled < -25'sd524288) begin
+      saturate = 20'sh80000;
+    end else begin
+      saturate = scaled[19:0];
+    end
+  endfunction
+
   // Correct X and Y
   // The predictor already returns zero offsets outside the grid, so
   // in_inside is not needed here.
+  logic signed [19:0] offset_x;
+  logic signed [19:0] offset_y;
   logic signed [21:0] sum_x;
   logic signed [21:0] sum_y;
   logic [19:0]        corrected_x;
   logic [19:0]        corrected_y;
   logic [63:0]        corrected_record;
 
+  assign offset_x = saturate(scaled_x);
+  assign offset_y = saturate(scaled_y);
   assign sum_x = $signed({2'b00, in_record[63:44]}) + $signed({{2{offset_x[19]}}, offset_x});
   assign sum_y = $signed({2'b00, in_record[43:24]}) + $signed({{2{offset_y[19]}}, offset_y});
   assign corrected_x = sum_x[21] ? 20'h00000 : (sum_x[20] ? 20'hFFFFF : sum_x[19:0]);

@@ -58,26 +58,32 @@ module shot_intake (
 
   // Occupancy and ready
   // Every next-state value is prepared for both outcomes of accept, so the
-  // port input only selects between them.
-  logic [3:0]       occupancy_kept;
-  logic [3:0]       occupancy_next;
-  logic             ready_if_accept;
-  logic             ready_if_idle;
-  logic             ready_next;
-  logic [2:0]       write_pointer_next;
-  logic [DEPTH-1:0] slot_if_accept;
-  logic [DEPTH-1:0] slot_if_idle;
-  logic [DEPTH-1:0] write_slot_next;
+  // port input only selects between them. The prepared values are kept as
+  // nets, because synthesis otherwise folds the late port input deep into
+  // the occupancy logic.
+  (* keep *) logic [3:0]       occupancy_kept;
+  (* keep *) logic [3:0]       occupancy_if_accept;
+  (* keep *) logic             ready_if_accept;
+  (* keep *) logic             ready_if_idle;
+  (* keep *) logic [2:0]       pointer_if_accept;
+  (* keep *) logic [DEPTH-1:0] slot_if_accept;
+  (* keep *) logic [DEPTH-1:0] slot_if_idle;
+  logic [3:0]                  occupancy_next;
+  logic                        ready_next;
+  logic [2:0]                  write_pointer_next;
+  logic [DEPTH-1:0]            write_slot_next;
 
   assign occupancy_kept = occupancy - {3'b000, head_take};
+  assign occupancy_if_accept = occupancy_kept + 4'd1;
   assign ready_if_accept = intake_enable & (occupancy_kept < 4'd7);
   assign ready_if_idle = intake_enable & (occupancy_kept < 4'd8);
-  assign slot_if_accept = ready_if_accept ? DEPTH'(1) << (write_pointer + 3'd1) : '0;
+  assign pointer_if_accept = write_pointer + 3'd1;
+  assign slot_if_accept = ready_if_accept ? DEPTH'(1) << pointer_if_accept : '0;
   assign slot_if_idle = ready_if_idle ? DEPTH'(1) << write_pointer : '0;
 
-  assign occupancy_next = accept ? occupancy_kept + 4'd1 : occupancy_kept;
+  assign occupancy_next = accept ? occupancy_if_accept : occupancy_kept;
   assign ready_next = accept ? ready_if_accept : ready_if_idle;
-  assign write_pointer_next = accept ? write_pointer + 3'd1 : write_pointer;
+  assign write_pointer_next = accept ? pointer_if_accept : write_pointer;
   assign write_slot_next = accept ? slot_if_accept : slot_if_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
