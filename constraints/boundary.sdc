@@ -7,7 +7,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Design rules
+# The library allows 2.5 ns of transition, which lets placement repair leave
+# slow single-drive buffer chains on the broadcast nets; 0.75 ns keeps them sized.
 set_max_fanout 8 [current_design]
+set_max_transition 0.75 [current_design]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

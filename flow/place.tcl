@@ -25,7 +25,7 @@ repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 estimate_parasitics -placement
-repair_timing -setup -max_passes 4 -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
 
 # Legalise
 detailed_placement
