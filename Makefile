@@ -38,7 +38,7 @@ endef
 
 .PHONY: all synth floorplan scan pdn place report ci-flow \
         check-constraints check-floorplan check-floorplan-fails \
-        cts route gds views signoff sim bench
+        signoff sim bench
 
 all: report
 
@@ -92,11 +92,13 @@ check-floorplan-fails: place
 
 ci-flow: place check-constraints
 
-# Later stages
+# Back-end stages and hand-off views
+include flow/backend.mk
 
-cts route gds views signoff:
-	@echo "$@: this stage is not in the flow yet" >&2
-	@exit 1
+# Whole sign-off from a clean checkout: every stage to the views, the
+# project's own checks of the final netlist, then the sign-off command
+signoff: views scan-sim scan-sim-fails xprop xprop-fails measure
+	signoff run signoff/cec_engine.toml
 
 # Simulation
 

@@ -63,3 +63,24 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# The block's share of the chip's IR-drop limit, since the levels' drops add
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# Netlist structure that the function needs
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment for half a cycle where the chain passes from one clock domain to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are word-aligned and at most 20 bits wide, so the byte-offset address bits, the top data byte and its strobe carry nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so the low response bit is always zero"

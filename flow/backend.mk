@@ -1,0 +1,80 @@
+# Back-end stages, from the placed database to the hand-off views
+
+VIEWS_DIR := $(FLOW_DIR)/views
+BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+.PHONY: stitch cts groute route final gds views eco scan-sim scan-sim-fails xprop xprop-fails measure
+
+# Scan chains on the legal placement
+stitch: place
+	$(call stage,stitch,$(STAMPS)/place.sha256 $(BACKEND_INPUTS) flow/scan_stitch.tcl,$(FLOW_DIR)/6_stitch.odb,$(OPENROAD) flow/scan_stitch.tcl)
+
+# Clock tree, SRAM clock taps and timing repair
+cts: stitch
+	$(call stage,cts,$(STAMPS)/stitch.sha256 $(BACKEND_INPUTS) flow/cts.tcl,$(FLOW_DIR)/7_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+# Global routing, repair and antenna diodes
+groute: cts
+	$(call stage,groute,$(STAMPS)/cts.sha256 $(BACKEND_INPUTS) flow/global_route.tcl,$(FLOW_DIR)/8_groute.odb,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing and fill
+route: groute
+	$(call stage,route,$(STAMPS)/groute.sha256 $(BACKEND_INPUTS) flow/route.tcl,$(FLOW_DIR)/9_route.odb,$(OPENROAD) flow/route.tcl)
+
+# Final database, netlist and parasitics for each corner
+final: route
+	$(call stage,final,$(STAMPS)/route.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
+
+# Layout with the kit's cell and SRAM layouts merged
+gds: final
+	$(call stage,gds,$(STAMPS)/final.sha256 flow/gds.py $(GDS_CELLS),$(FLOW_DIR)/final.gds,klayout -b -r flow/gds.py \
+	    -rd def_file=$(FLOW_DIR)/final.def \
+	    -rd lefs="$$(cat $(FLOW_DIR)/final_lefs.txt)" \
+	    -rd cells="$(GDS_CELLS)" \
+	    -rd out=$(FLOW_DIR)/final.gds \
+	    -rd top=cec_engine)
+
+# Hand-off views: layout, abstract, Liberty for each corner, netlist, parasitics and constraints
+# Each Liberty view is written in a session of its own with only its corner loaded.
+views: gds
+	$(call stage,views,$(STAMPS)/gds.sha256 $(BACKEND_INPUTS) flow/views.tcl flow/abstract.tcl flow/view_sdc.tcl,$(VIEWS_DIR)/cec_engine.lef,( \
+	    VIEW_CORNER=slow $(OPENROAD) flow/views.tcl && \
+	    VIEW_CORNER=typical $(OPENROAD) flow/views.tcl && \
+	    VIEW_CORNER=fast $(OPENROAD) flow/views.tcl && \
+	    VIEW_MODE=func $(OPENROAD) flow/view_sdc.tcl && \
+	    VIEW_MODE=shift $(OPENROAD) flow/view_sdc.tcl && \
+	    $(OPENROAD) flow/abstract.tcl && \
+	    cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/cec_engine.gds && \
+	    cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/cec_engine.v && \
+	    for corner in slow typical fast; do cp $(FLOW_DIR)/final_$$corner.spef $(VIEWS_DIR)/cec_engine_$$corner.spef; done && \
+	    ls -l $(VIEWS_DIR) ))
+
+# Timing ECO round on the final database
+eco: final
+	$(call stage,eco,$(STAMPS)/final.sha256 $(BACKEND_INPUTS) flow/eco.tcl,$(FLOW_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
+# Checks of the final netlist and layout
+scan-sim: final
+	scripts/scan_shift_sim.sh --netlist $(FLOW_DIR)/final.v
+
+scan-sim-fails: final
+	if scripts/scan_shift_sim.sh --netlist $(FLOW_DIR)/final.v --swap; then \
+	    echo "scan-sim-fails: the simulation passed a netlist with two chain links swapped" >&2; \
+	    exit 1; \
+	fi
+	@echo "scan-sim-fails: the simulation failed on the swapped netlist, as it should"
+
+xprop: final
+	scripts/xprop_check.sh --netlist $(FLOW_DIR)/final.v
+
+xprop-fails: final
+	if scripts/xprop_check.sh --netlist $(FLOW_DIR)/final.v --no-reset; then \
+	    echo "xprop-fails: the check passed a netlist without resets" >&2; \
+	    exit 1; \
+	fi
+	@echo "xprop-fails: the check failed on the netlist without resets, as it should"
+
+measure: final
+	$(OPENROAD) scripts/measure_layout.tcl 2>&1 | tee $(FLOW_DIR)/reports/measure.txt

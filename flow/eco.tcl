@@ -1,0 +1,141 @@
+# Timing ECO on the routed database
+
+source flow/setup.tcl
+source flow/backend_common.tcl
+set ::clock_tree_built 1
+open_stage $flow_dir/final.odb
+set block [ord::get_db_block]
+file mkdir $flow_dir/reports
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# Free scan_en so that the shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# Time the routed design on its extracted parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/final_$corner.spef
+}
+report_stage eco "routed"
+
+# Record every cell and connection before the edits
+proc connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+foreach inst [$block getInsts] {
+    set before_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    set before_net([$net getName]) [connections $net]
+}
+
+# Repair on the extracted parasitics
+# Fill comes out first to make room, and goes back once the changed nets are routed.
+remove_fillers
+global_route -start_incremental
+set hold_margin 0.05
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5
+remove_buffer_chains eco
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalise only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before_cell($name)] && [lindex $before_cell($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![info exists before_cell($name)] || $before_cell($name) ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists before_net($name)] || $before_net($name) ne [connections $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched] nets changed, $rerouted routed nets stripped"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+
+# Route the changed nets and repair their antennas
+set route_options [list \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -or_seed 42 \
+    -output_drc $flow_dir/reports/eco_drc.rpt \
+    -verbose 1]
+file delete $flow_dir/reports/eco_drc.rpt
+detailed_route {*}$route_options
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $flow_dir/reports/eco_antennas_$round.rpt]
+    puts "eco: antenna round $round, $violations nets in violation"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_options
+}
+set handle [open $flow_dir/reports/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco: $markers router DRC markers"
+
+# Fill, connect and save before extraction
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supply_pins eco
+write_db $flow_dir/eco.odb
+write_def $flow_dir/eco.def
+puts "eco: wrote $flow_dir/eco.odb"
+
+# Time the result on fresh parasitics
+set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+array set rules [list slow $rules_dir/ihp-sg13g2.max.magic.rules fast $rules_dir/ihp-sg13g2.min.magic.rules]
+foreach corner {slow fast} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules($corner)
+    write_spef $flow_dir/eco_$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/eco_$corner.spef
+}
+report_stage eco "after"
+if {$markers > 0} {
+    error "eco: $markers DRC markers left by the router, see $flow_dir/reports/eco_drc.rpt"
+}

@@ -1,0 +1,48 @@
+# Global routing
+
+source flow/setup.tcl
+source flow/backend_common.tcl
+set ::clock_tree_built 1
+open_stage $flow_dir/7_cts.odb
+file mkdir $flow_dir/reports
+
+# Free scan_en so that the shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# Set the routing layers and their capacity
+# Metal2 keeps a third of its tracks and Metal3 half, because crowding Metal2 slows detailed routing
+# most on this kit. Metal4 and Metal5 keep 85%.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route, failing on any overflow
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+
+# Repair slew, setup and hold on global-route parasitics
+estimate_parasitics -global_routing
+report_stage groute "routed"
+set hold_margin 0.08
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+remove_buffer_chains groute
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage groute "repaired"
+
+# Protect long nets with antenna diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+check_supply_pins groute
+check_antennas -report_file $flow_dir/reports/groute_antennas.rpt
+
+write_guides $flow_dir/8_groute.guide
+write_db $flow_dir/8_groute.odb
+puts "groute: wrote $flow_dir/8_groute.odb"

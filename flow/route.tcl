@@ -1,0 +1,58 @@
+# Detailed routing
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage $flow_dir/8_groute.odb
+file mkdir $flow_dir/reports
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+read_guides $flow_dir/8_groute.guide
+
+# Route
+# The seed is fixed so that a rerun on the same database gives the same wires.
+set route_options [list \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -or_seed 42 \
+    -output_drc $flow_dir/reports/route_drc.rpt \
+    -output_maze $flow_dir/reports/route_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+file delete $flow_dir/reports/route_drc.rpt
+detailed_route {*}$route_options
+
+# Repair antennas left after routing, then route again
+# Each round puts diodes on the nets still in violation and reroutes around them, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $flow_dir/reports/route_antennas_$round.rpt]
+    puts "route: antenna round $round, $violations nets in violation"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_options
+}
+
+# Count the router's markers
+set handle [open $flow_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "route: $markers router DRC markers"
+
+# Fill the empty sites
+# Plain fill only, because the kit's decap cells break Metal1 spacing to wires already routed.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supply_pins route
+
+# Save before any parasitic extraction, which drops the router's patches
+write_db $flow_dir/9_route.odb
+write_def $flow_dir/9_route.def
+puts "route: wrote $flow_dir/9_route.odb"
+if {$markers > 0} {
+    error "route: $markers DRC markers left by the router, see $flow_dir/reports/route_drc.rpt"
+}
+set antennas [check_antennas -report_file $flow_dir/reports/route_antennas.rpt]
+if {$antennas > 0} {
+    error "route: $antennas nets break the antenna rules, see $flow_dir/reports/route_antennas.rpt"
+}
