@@ -20,7 +20,7 @@ module cec_registers (
   output logic [5:0]      expiry_index,
   output logic [9*12-1:0] kernel_x,
   output logic [9*12-1:0] kernel_y,
-  output logic            table_write_enable,
+  output logic [1:0]      table_write_enable,
   output logic [5:0]      table_write_index,
   output logic [15:0]     table_write_data,
   output logic [5:0]      table_read_index,
@@ -162,10 +162,17 @@ module cec_registers (
   end
 
   // Grid clear and decay table strobes
+  // Table and kernel writes enable each byte lane on its own, so that their
+  // data comes straight from the request and not through the read mux. Both
+  // are pausing writes, which commit exactly when they land, so their enables
+  // use land and skip the pausing decode.
+  logic landing_write;
+
+  assign landing_write = pending && land && request_write;
   assign clear_start = commit && clear_requested;
-  assign table_write_enable = commit && select_table;
+  assign table_write_enable = {2{landing_write && select_table}} & request_wstrb[1:0];
   assign table_write_index = request_address[5:0];
-  assign table_write_data = write_value[15:0];
+  assign table_write_data = request_wdata[15:0];
 
   // Origin and prescaler, clock gated
   // Every clock gate is also open while rst_n is low. A reset that is low
@@ -235,45 +242,51 @@ module cec_registers (
     end
   end
 
-  // Kernel coefficients, one clock gate each
+  // Kernel coefficients, one clock gate per coefficient and byte lane
+  // Lane 0 holds bits 7:0 and lane 1 bits 11:8.
   for (genvar k = 0; k < 9; k++) begin : g_kernel
-    logic        kernel_x_clk;
-    logic        kernel_y_clk;
-    logic [11:0] coefficient_x;
-    logic [11:0] coefficient_y;
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      localparam int LOW = 8 * lane;
+      localparam int WIDTH = (lane == 0) ? 8 : 4;
 
-    cec_clock_gate u_kernel_x_gate (
-      .clk       (clk),
-      .enable    ((commit && select_kernel_x && coefficient == 4'(k)) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (kernel_x_clk)
-    );
+      logic             kernel_x_clk;
+      logic             kernel_y_clk;
+      logic [WIDTH-1:0] coefficient_x;
+      logic [WIDTH-1:0] coefficient_y;
 
-    cec_clock_gate u_kernel_y_gate (
-      .clk       (clk),
-      .enable    ((commit && select_kernel_y && coefficient == 4'(k)) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (kernel_y_clk)
-    );
+      cec_clock_gate u_kernel_x_gate (
+        .clk       (clk),
+        .enable    ((landing_write && select_kernel_x && coefficient == 4'(k) && request_wstrb[lane]) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (kernel_x_clk)
+      );
 
-    always_ff @(posedge kernel_x_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        coefficient_x <= '0;
-      end else begin
-        coefficient_x <= write_value[11:0];
+      cec_clock_gate u_kernel_y_gate (
+        .clk       (clk),
+        .enable    ((landing_write && select_kernel_y && coefficient == 4'(k) && request_wstrb[lane]) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (kernel_y_clk)
+      );
+
+      always_ff @(posedge kernel_x_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          coefficient_x <= '0;
+        end else begin
+          coefficient_x <= request_wdata[LOW +: WIDTH];
+        end
       end
-    end
 
-    always_ff @(posedge kernel_y_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        coefficient_y <= '0;
-      end else begin
-        coefficient_y <= write_value[11:0];
+      always_ff @(posedge kernel_y_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          coefficient_y <= '0;
+        end else begin
+          coefficient_y <= request_wdata[LOW +: WIDTH];
+        end
       end
-    end
 
-    assign kernel_x[12*k +: 12] = coefficient_x;
-    assign kernel_y[12*k +: 12] = coefficient_y;
+      assign kernel_x[12*k+LOW +: WIDTH] = coefficient_x;
+      assign kernel_y[12*k+LOW +: WIDTH] = coefficient_y;
+    end
   end
 
 endmodule

@@ -6,21 +6,21 @@ module charge_bank (
   input  logic        test_mode,
   input  logic        scan_en,
 
-  input  logic        read_valid,
+  input  logic        read_request,
   input  logic [8:0]  read_word,
   input  logic        read_half,
   input  logic        read_inside,
   input  logic        read_forward,
   input  logic        read_substitute,
   input  logic [4:1]  stage_valid,
-  input  logic [5:0]  shot_epoch,
+  input  logic [5:0]  read_epoch,
   input  logic [5:0]  substitute_index,
   input  logic [15:0] forward_factor,
   input  logic [19:0] shot_charge,
 
-  input  logic        write_valid,
-  input  logic [8:0]  write_word,
-  input  logic        write_half,
+  input  logic        write_request,
+  input  logic [8:0]  request_word,
+  input  logic        request_half,
   input  logic [11:0] write_stamp,
 
   input  logic        clear_active,
@@ -119,6 +119,51 @@ module charge_bank (
     end
   end
 
+  // Centre write controls
+  // Registered here from the router's decode one edge ahead, so the SRAM
+  // enable, address and mask leave flops beside the macro.
+  logic       write_valid;
+  logic [8:0] write_word;
+  logic       write_half;
+  logic       write_clk;
+
+  cec_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_request | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  // Shot access of this bank
+  // The read and write requests are registered together here, so that the
+  // SRAM enable, the address select and the sweep's free edges come from a
+  // flop of this bank and not from the router's read flop, which drives every
+  // bank. A shot read never shares an edge with a centre write.
+  logic shot_access;
+  logic read_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      shot_access <= 1'b0;
+    end else begin
+      write_valid <= write_request;
+      shot_access <= read_request | write_request;
+    end
+  end
+
+  assign read_valid = shot_access & !write_valid;
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      write_half <= 1'b0;
+    end else begin
+      write_word <= request_word;
+      write_half <= request_half;
+    end
+  end
+
   // Sweep state
   typedef enum logic [1:0] {
     SWEEP_IDLE,
@@ -140,8 +185,16 @@ module charge_bank (
 
   // Read capture
   // DOUT arrives late, so it goes straight into this register and the half
-  // select follows it.
+  // select follows it. The epoch, the substitution index and the table
+  // index selects are captured on the same gated clock, apart from the charge
+  // selects. Its enable differs from bank to bank, so synthesis keeps these
+  // copies in every bank with a small load, instead of merging equal flags
+  // across the die.
   logic [63:0] captured_word;
+  logic [5:0]  shot_epoch;
+  logic [5:0]  shot_substitute_index;
+  logic        index_half;
+  logic        index_substitute;
   logic        capture_clk;
 
   cec_clock_gate u_capture_gate (
@@ -154,8 +207,16 @@ module charge_bank (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_word <= '0;
+      shot_epoch <= '0;
+      shot_substitute_index <= '0;
+      index_half <= 1'b0;
+      index_substitute <= 1'b0;
     end else begin
       captured_word <= sram_read_data;
+      shot_epoch <= read_epoch;
+      shot_substitute_index <= substitute_index;
+      index_half <= half_read;
+      index_substitute <= substitute_read;
     end
   end
 
@@ -171,12 +232,19 @@ module charge_bank (
   assign cell_odd = half_of(captured_word, 1'b1);
   assign index_even = shot_epoch - cell_even[31:26];
   assign index_odd = shot_epoch - cell_odd[31:26];
-  assign table_index = substitute_capture ? substitute_index : (half_capture ? index_odd : index_even);
+  assign table_index = index_substitute ? shot_substitute_index : (index_half ? index_odd : index_even);
   assign cell_charge = substitute_capture ? result_charge : (half_capture ? cell_odd[19:0] : cell_even[19:0]);
 
   // Selected cell and its factor
+  // The forwarded factor is copied beside the multiplier, and
+  // forward_factor_select repeats forward_select on this gated clock, so each
+  // of the two loop muxes has its own select flop. The factor select is also
+  // held inverted for the upper byte, to keep the load of each flop small.
   logic [19:0] selected_charge;
   logic [15:0] selected_factor;
+  logic [15:0] loop_factor;
+  logic        forward_factor_select;
+  logic        forward_factor_select_inverted;
   logic        select_clk;
 
   cec_clock_gate u_select_gate (
@@ -190,9 +258,15 @@ module charge_bank (
     if (!rst_n) begin
       selected_charge <= '0;
       selected_factor <= '0;
+      loop_factor <= '0;
+      forward_factor_select <= 1'b0;
+      forward_factor_select_inverted <= 1'b1;
     end else begin
       selected_charge <= inside_capture ? cell_charge : '0;
       selected_factor <= table_factor;
+      loop_factor <= forward_factor;
+      forward_factor_select <= forward_capture;
+      forward_factor_select_inverted <= !forward_capture;
     end
   end
 
@@ -203,7 +277,8 @@ module charge_bank (
   logic [15:0] multiplier;
 
   assign multiplicand = forward_select ? result_charge : selected_charge;
-  assign multiplier = forward_select ? forward_factor : selected_factor;
+  assign multiplier[7:0] = forward_factor_select ? loop_factor[7:0] : selected_factor[7:0];
+  assign multiplier[15:8] = forward_factor_select_inverted ? selected_factor[15:8] : loop_factor[15:8];
 
   // Booth radix-4 partial products
   // Each row holds its pattern with the sign bit inverted, and the row above
@@ -327,7 +402,7 @@ module charge_bank (
   // The sweep uses only edges that carry no shot access and no clear. The
   // expired mask is registered before the write, so the SRAM enable and bit
   // mask come from flops; the SRAM wants 1.3 ns of enable setup at slow.
-  assign edge_free = !clear_active & !read_valid & !write_valid;
+  assign edge_free = !clear_active & !shot_access;
   assign expired_now[0] = (sweep_tick[11:6] - cell_even[31:26]) >= expiry_index;
   assign expired_now[1] = (sweep_tick[11:6] - cell_odd[31:26]) >= expiry_index;
   assign sweep_mask = sweep_expired & ~sweep_dropped;
@@ -408,7 +483,7 @@ module charge_bank (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(sram_read && sram_write));
-      assert (!(read_valid && (write_valid || clear_active)));
+      assert (!(shot_access && clear_active));
       assert (!(write_valid && clear_active));
       assert (!(sweep_write && (read_valid || write_valid || clear_active)));
       assert (!(sweep_read && (read_valid || write_valid || clear_active)));

@@ -4,7 +4,7 @@ module decay_table (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
-  input  logic          write_enable,
+  input  logic [1:0]    write_enable,
   input  logic [5:0]    write_index,
   input  logic [15:0]   write_data,
   input  logic [9*6-1:0] bank_index,
@@ -18,28 +18,30 @@ module decay_table (
   logic [64*16-1:0] factor;
 
   // Entries
-  // Each entry has its own clock gate, so a write needs no hold mux on the
-  // 1024 table flops.
+  // Each entry has a clock gate per byte lane, so a write needs no hold mux
+  // on the 1024 table flops and no read of the old value.
   for (genvar entry = 0; entry < 64; entry++) begin : g_entry
-    logic        entry_clk;
-    logic [15:0] value;
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic       entry_clk;
+      logic [7:0] value;
 
-    cec_clock_gate u_gate (
-      .clk       (clk),
-      .enable    ((write_enable && write_index == 6'(entry)) || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+      cec_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((write_enable[lane] && write_index == 6'(entry)) || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= write_data;
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= write_data[8*lane +: 8];
+        end
       end
-    end
 
-    assign factor[16*entry +: 16] = value;
+      assign factor[16*entry+8*lane +: 8] = value;
+    end
   end
 
   // Bank ports

@@ -8,7 +8,9 @@ module grid_router #(
   input  logic          scan_en,
 
   input  logic          head_valid,
-  input  logic [63:0]   head_record,
+  input  logic          head_single,
+  input  logic [63:0]   newest_record,
+  input  logic [63:0]   head_copy,
   input  logic [11:0]   tick,
   input  logic          intake_empty,
   output logic          head_take,
@@ -24,22 +26,22 @@ module grid_router #(
   output logic          engine_idle,
   input  logic          output_handshake,
 
-  output logic          read_valid,
+  output logic          read_request,
   output logic [9*9-1:0] read_word,
   output logic [8:0]    read_half,
   output logic [8:0]    read_inside,
   output logic [8:0]    read_forward,
   output logic [8:0]    read_substitute,
   output logic [4:1]    stage_valid,
-  output logic [5:0]    shot_epoch,
+  output logic [5:0]    read_epoch,
   output logic [5:0]    substitute_index,
   output logic [5:0]    forward_index,
   input  logic [15:0]   forward_lookup,
   output logic [15:0]   forward_factor,
   output logic [19:0]   shot_charge,
-  output logic [8:0]    write_valid,
-  output logic [8:0]    write_word,
-  output logic          write_half,
+  output logic [8:0]    write_request,
+  output logic [8:0]    request_word,
+  output logic          request_half,
   output logic [11:0]   write_stamp,
   output logic          clear_active,
   output logic [8:0]    clear_word,
@@ -59,12 +61,13 @@ module grid_router #(
   localparam int BUSY_LIMIT = 30;
 
   // Cell coordinate on one axis, with the inside flag on top
-  function automatic logic [7:0] locate(input logic [19:0] position, input logic [19:0] origin, input logic [3:0] shift);
-    logic [20:0] difference;
+  // The range check compares the position with both grid edges, origin and
+  // limit (origin + 96 << shift), so it runs beside the subtract and the
+  // shift instead of after them.
+  function automatic logic [7:0] locate(input logic [19:0] position, input logic [19:0] origin, input logic [21:0] limit, input logic [3:0] shift);
     logic [19:0] offset;
-    difference = {1'b0, position} - {1'b0, origin};
-    offset = difference[19:0] >> shift;
-    locate[7] = !difference[20] && offset[19:7] == '0 && !(offset[6] && offset[5]);
+    offset = (position - origin) >> shift;
+    locate[7] = position >= origin && 22'(position) < limit;
     locate[6:0] = offset[6:0];
   endfunction
 
@@ -86,6 +89,8 @@ module grid_router #(
   logic [BUFFER_EDGE-1:0] history;
   logic [3:0]             in_flight;
   logic [4:0]             busy_run [9];
+  logic [8:0]             write_valid;
+  logic                   read_valid;
   logic                   runs_clear;
   logic                   spacing_clear;
   logic                   issue;
@@ -113,6 +118,7 @@ module grid_router #(
     end
   end
 
+  assign read_request = issue;
   assign read_valid = history[0];
   assign stage_valid = history[4:1];
 
@@ -158,11 +164,30 @@ module grid_router #(
   assign clear_busy = clear_active;
 
   // Cell coordinates at the issue edge
-  logic [7:0] located_x;
-  logic [7:0] located_y;
+  // Both candidates for the head are located side by side and the result is
+  // selected last, because the intake is far from this unit and the select
+  // would otherwise sit in front of the subtract.
+  logic [63:0] head_record;
+  logic [21:0] grid_span;
+  logic [21:0] limit_x;
+  logic [21:0] limit_y;
+  logic [7:0]  newest_x;
+  logic [7:0]  newest_y;
+  logic [7:0]  held_x;
+  logic [7:0]  held_y;
+  logic [7:0]  located_x;
+  logic [7:0]  located_y;
 
-  assign located_x = locate(head_record[63:44], origin_x, grid_shift);
-  assign located_y = locate(head_record[43:24], origin_y, grid_shift);
+  assign head_record = head_single ? newest_record : head_copy;
+  assign grid_span = 22'd96 << grid_shift;
+  assign limit_x = 22'(origin_x) + grid_span;
+  assign limit_y = 22'(origin_y) + grid_span;
+  assign newest_x = locate(newest_record[63:44], origin_x, limit_x, grid_shift);
+  assign newest_y = locate(newest_record[43:24], origin_y, limit_y, grid_shift);
+  assign held_x = locate(head_copy[63:44], origin_x, limit_x, grid_shift);
+  assign held_y = locate(head_copy[43:24], origin_y, limit_y, grid_shift);
+  assign located_x = head_single ? newest_x : held_x;
+  assign located_y = head_single ? newest_y : held_y;
 
   // Issue stage
   logic [63:0] issue_record;
@@ -337,24 +362,24 @@ module grid_router #(
 
   // Factor indices for forward and substitution
   // The stamps of both shots are known before the read returns, so these
-  // indices leave the bank's own table round trip untouched.
+  // indices leave the bank's own table round trip untouched. Every bank
+  // registers its own substitution index at R + 1. The forward index is
+  // formed at the read edge and its factor registered at R + 1, a cycle
+  // ahead of use, so every bank can take its own copy at R + 2.
   logic [5:0] index_forward;
-  logic [5:0] index_substitute;
 
-  assign index_forward = at_read.stamp[11:6] - at_select.stamp[11:6];
-  assign index_substitute = at_read.stamp[11:6] - (history[4] ? at_product.stamp[11:6] : at_result.stamp[11:6]);
+  assign index_forward = issue_stamp[11:6] - at_capture.stamp[11:6];
+  assign substitute_index = at_read.stamp[11:6] - (history[4] ? at_product.stamp[11:6] : at_result.stamp[11:6]);
 
-  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       forward_index <= '0;
-      substitute_index <= '0;
     end else begin
       forward_index <= index_forward;
-      substitute_index <= index_substitute;
     end
   end
 
-  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       forward_factor <= '0;
     end else begin
@@ -362,21 +387,32 @@ module grid_router #(
     end
   end
 
-  assign shot_epoch = at_capture.stamp[11:6];
+  assign read_epoch = at_read.stamp[11:6];
   assign shot_charge = at_select.charge;
 
   // Centre write at R + 5
+  // The bank, word and half are decoded from the product stage one edge
+  // early, and every bank registers its own copy, so that the SRAM write
+  // controls leave a flop next to the macro and not this decode.
   logic [3:0] centre_bank;
 
-  assign centre_bank = 4'(at_result.phase_y) * 4'd3 + 4'(at_result.phase_x);
+  assign centre_bank = 4'(at_product.phase_y) * 4'd3 + 4'(at_product.phase_x);
 
   for (genvar bank = 0; bank < 9; bank++) begin : g_write
-    assign write_valid[bank] = history[5] && at_result.in_grid && centre_bank == 4'(bank);
+    assign write_request[bank] = history[4] && at_product.in_grid && centre_bank == 4'(bank);
   end
 
-  assign write_word = at_result.word;
-  assign write_half = at_result.half;
+  assign request_word = at_product.word;
+  assign request_half = at_product.half;
   assign write_stamp = at_result.stamp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+    end else begin
+      write_valid <= write_request;
+    end
+  end
 
   // Rotator inputs at R + 4
   assign rotate_valid = history[5];

@@ -11,7 +11,9 @@ module shot_intake (
   input  logic [15:0] tick_prescale,
   output logic        shot_in_ready,
   output logic        head_valid,
-  output logic [63:0] head_record,
+  output logic        head_single,
+  output logic [63:0] newest_record,
+  output logic [63:0] head_copy,
   output logic [11:0] tick,
   output logic        empty
 );
@@ -68,10 +70,13 @@ module shot_intake (
   (* keep *) logic [2:0]       pointer_if_accept;
   (* keep *) logic [DEPTH-1:0] slot_if_accept;
   (* keep *) logic [DEPTH-1:0] slot_if_idle;
+  (* keep *) logic             single_if_accept;
+  (* keep *) logic             single_if_idle;
   logic [3:0]                  occupancy_next;
   logic                        ready_next;
   logic [2:0]                  write_pointer_next;
   logic [DEPTH-1:0]            write_slot_next;
+  logic                        single_next;
 
   assign occupancy_kept = occupancy - {3'b000, head_take};
   assign occupancy_if_accept = occupancy_kept + 4'd1;
@@ -80,11 +85,14 @@ module shot_intake (
   assign pointer_if_accept = write_pointer + 3'd1;
   assign slot_if_accept = ready_if_accept ? DEPTH'(1) << pointer_if_accept : '0;
   assign slot_if_idle = ready_if_idle ? DEPTH'(1) << write_pointer : '0;
+  assign single_if_accept = occupancy_kept == 4'd0;
+  assign single_if_idle = occupancy_kept == 4'd1;
 
   assign occupancy_next = accept ? occupancy_if_accept : occupancy_kept;
   assign ready_next = accept ? ready_if_accept : ready_if_idle;
   assign write_pointer_next = accept ? pointer_if_accept : write_pointer;
   assign write_slot_next = accept ? slot_if_accept : slot_if_idle;
+  assign single_next = accept ? single_if_accept : single_if_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,19 +101,53 @@ module shot_intake (
       write_pointer <= '0;
       write_slot <= '0;
       read_pointer <= '0;
+      head_single <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
       shot_in_ready <= ready_next;
       write_pointer <= write_pointer_next;
       write_slot <= write_slot_next;
       read_pointer <= read_pointer + {2'b00, head_take};
+      head_single <= single_next;
     end
   end
 
   // Head of the buffer
+  // The router's coordinate logic starts from a flop, never from the 8:1
+  // entry mux. newest_record holds the last accepted record and is the head
+  // whenever the buffer holds one record (head_single), which covers an issue
+  // at the edge after acceptance. head_copy holds the head whenever the
+  // buffer holds more, because that head was written at least one edge
+  // before it is loaded.
+  logic newest_clk;
+
+  cec_clock_gate u_newest_gate (
+    .clk       (clk),
+    .enable    ((shot_in_valid & shot_in_ready) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_record <= '0;
+    end else begin
+      newest_record <= shot_in_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_copy <= '0;
+    end else if (head_take) begin
+      head_copy <= entry[read_pointer + 3'd1];
+    end else begin
+      head_copy <= entry[read_pointer];
+    end
+  end
+
   assign head_valid = occupancy != 4'd0;
   assign empty = occupancy == 4'd0;
-  assign head_record = entry[read_pointer];
 
   // Tick counter
   // The count stays at zero until the first cycle with shot_in_ready high,
@@ -129,7 +171,9 @@ module shot_intake (
     end
   end
 
-  // Check the router's take
+  // Check the router's take and the head copies
   assert property (@(posedge clk) disable iff (!rst_n) !head_take || head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) head_single == (occupancy == 4'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (head_single ? newest_record : head_copy) == entry[read_pointer]);
 
 endmodule
