@@ -17,14 +17,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "axi_aclk", "period_ns": 17.39, "target_ns": 17.39}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cec_engine_tb",
-    "files": ["tb/cec_model.sv", "tb/cec_engine_tb.sv"],
+    "files": [
+      "tb/cec_model.sv",
+      "tb/cec_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -38,15 +59,29 @@
       "+test=decay",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/cec_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_shot_interval_cycles", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_shot_interval_cycles",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -446,3 +446,124 @@ Lanes
 coefficient products of a shot are spread over ``INTERVAL`` cycles. With 9
 lanes a shot is accepted every two cycles (57.5 Mshot/s), and with 6 to 8
 lanes every three (38.3 Mshot/s). The block is built with 9 lanes.
+
+Floorplan
+---------
+
+The SRAMs stand in rows of two, one flush with the west core edge and one
+flush with the east, with a vertical spine between them. The east banks are
+mirrored, so every bank's stamp bits (SRAM bits 63:40) lie at the end of its
+pin edge nearest the spine. Bank 8 stands in the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (north to south)
+     - West
+     - East
+     - Pins
+   * - 1
+     - bank 0 (R0)
+     - bank 1 (MY)
+     - down, into channel 1
+   * - 2
+     - bank 2 (MX)
+     - bank 3 (R180)
+     - up, into channel 1
+   * - 3
+     - bank 4 (R0)
+     - bank 5 (MY)
+     - down, into channel 2
+   * - 4
+     - bank 6 (MX)
+     - bank 7 (R180)
+     - up, into channel 2
+   * - south band
+     - intake, shot input pins
+     - corrector, shot output pins
+     - bank 8 (MX) in the middle, pins up; registers and AXI4-Lite pins on
+       the south edge
+
+A halo of 40 um is kept on every SRAM pin edge and 10 um on the other edges.
+Each channel holds the capture, half select, write data and sweep of the
+four banks that face it, and each bank's multiplier cluster sits at the spine
+end of its channel. The spine holds the router, the decay table, the rotator
+and the predictor. No pin stands on the north edge, which abuts the DAC
+block.
+
+The outline is derived from the synthesised area in ``flow/floorplan.tcl``.
+Utilisation is the standard-cell area (every flip-flop counted as its scan
+flip-flop) over the core area that the SRAMs and their halos leave free, and
+it starts at 52%. With the SRAM stack's fixed height ``H0`` (five SRAM
+heights and their halos), the blocked area ``B`` and the cell area ``A``, the
+core height ``H`` solves ``1.5 H^2 + c H - (A / 0.52 + B) = 0`` for a 3:2 die
+(``c`` accounts for the margins round the core). The free height ``H - H0``
+is shared by channel 1, channel 2 and the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - SRAM
+     - 784.48 x 191.34 um
+   * - cell area with scan flip-flops
+     - 1,066,272 um2
+   * - SRAMs with halos
+     - 1,712,182 um2
+   * - stack height H0
+     - 1,196.70 um
+   * - core
+     - 2,383.68 x 1,580.04 um
+   * - die
+     - 2,404.08 x 1,602.72 um (3:2)
+   * - spine between halos
+     - 774.72 um
+   * - channels 1 and 2
+     - 33 rows each
+   * - utilisation of the free core at the floorplan
+     - 51.9%
+
+The figures come from the floorplan of the run recorded as "RTL path fixes
+at placement". The outline follows the synthesised area until RTL freeze.
+
+The power grid has Metal1 followpins, vertical TopMetal1 stripes joined to
+them by stacked vias, and horizontal Metal5 stripes over every SRAM that cross
+its Metal4 supply straps (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS).
+A VDD stripe crosses the 39 um band next to each SRAM's pin edge, where its VDD
+straps lie. The block's supply pins are the TopMetal1 stripes. Signals route
+on Metal1 to Metal5.
+
+Clock tree
+----------
+
+Both clocks enter on the south edge. The register tree is built with clusters
+of at most eight sinks, the library's fanout limit. The SRAM clock pins are
+tapped about 0.5 ns ahead of the register tree at the slow corner, which adds
+that much to the SRAM read path and takes it from the setup of the SRAM
+inputs, and covers part of the SRAM input hold (0.92 ns on the address and
+1.01 ns on data and mask at slow). The ``axi_aclk`` tree is delayed at its
+root to match the insertion delay of the ``core_clk`` tree, because the two
+clocks are timed together.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at slow
+   * - shot input to its first flip-flop
+     - 8.695 - 5.65 - 0.26 = 2.785 ns before setup and derate
+   * - SRAM read data to the capture register
+     - 8.695 - 6.6 x 1.05 - 0.26 - 0.35 = 1.16 ns, plus about 0.5 ns from
+       the early SRAM clock
+   * - table round trip (bank, spine, bank)
+     - one cycle
+   * - bank loop
+     - two cycles, one on each side of the product register
+   * - latency
+     - 12 cycles of 14 for a shot that finds the engine idle
+   * - IR drop
+     - 1.5% per rail from the TopMetal1 pins (the block's share of 3%)

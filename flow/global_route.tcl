@@ -10,13 +10,14 @@ file mkdir $flow_dir/reports
 unset_case_analysis [get_ports scan_en]
 
 # Set the routing layers and their capacity
-# Metal2 keeps a third of its tracks and Metal3 half, because crowding Metal2 slows detailed routing
-# most on this kit. Metal4 and Metal5 keep 85%.
+# Metal2 and Metal3 keep 70% and 75% of their tracks for pin access and the
+# detailed router. Reserving two thirds of Metal2 left the spine overflowing,
+# because the block has only four signal layers above the rails.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Route, failing on any overflow
 pin_access

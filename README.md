@@ -1,0 +1,74 @@
+# Sargasso-CEC: charging-effect correction engine
+
+`cec_engine` corrects every shot of a variable-shaped-beam mask writer for the
+charge that earlier shots left on the mask. It keeps a 96 x 96 grid of charge
+cells in nine 512x64 SRAMs (two cells per word), decays the 3 x 3
+neighbourhood of each shot through a programmable table, adds the shot's own
+charge to the centre cell, and shifts the shot's X and Y by the offsets of two
+programmable kernels. It takes one shot every two cycles at 115 MHz (57.5
+Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
+
+![Placed layout](runs/place.png)
+
+The block is **not signed off**. The RTL, the testbench, the constraints and
+the flow through placement and clock tree are complete; global routing does
+not yet converge, so no routed database, GDS or whole sign-off run exists.
+The open items are listed in `signoff/pending`.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload` on RTL, sign-off bench check, commit "Fix the boundary search" |
+| Latency, shot in to shot out | at most 14 cycles | 12 cycles | same run |
+| Bit-exact to the reference model | every record | every record in 10 runs | same check |
+| core_clk at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | placed WNS -0.73 ns, after clock tree -1.02 ns | runs 03 and 04 |
+| Hold at fast | >= 0 | +0.080 ns after clock tree | run 04 |
+| Shot input paths | 2.78 ns budget | slack -0.01 ns placed | run 03 |
+| Starting utilisation | 52% of the free core | 51.7% | run 03 floorplan |
+| Die | 3:2 rectangle | 2387.07 x 1591.38 um | run 03 floorplan |
+| SRAMs | nine 512x64, no 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist; none named 1024x32 | `make check-floorplan` |
+| Scan | eight balanced chains | 8 chains of 775 to 776 flops, lockup latches at domain changes | run 04 |
+| Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database |
+| DRC, LVS, antennas | clean | not run | no routed database |
+
+Runs are recorded in `runs/`, which holds the table of runs and a short record
+of each run that decided something.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification (with floorplan and clocking), interface, design review, integration notes |
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
+| `tb/` | reference model and self-checking top-level testbench |
+| `tests/` | testbench runner, scan and four-state test benches, `cases/` for generated stimulus |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules of the back end |
+| `scripts/` | the project's own checks (floorplan targets, scan shift, four-state reset, layout figures) |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+You need the OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog
+and KLayout that the `chip` machine image provides, the IHP SG13G2 PDK under
+`$PDK_ROOT/ihp-sg13g2`, the flow platform files under `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off. `jq` and `tcllib` come from
+Debian's packages (`.ci/run` installs them).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make bench` | builds the testbench with Verilator and runs every run (`tests/run_bench.sh`) |
+| `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
+| `make ci-flow` | the flow through placement with its constraint, macro and supply checks |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make cts`, `make groute`, `make route`, `make views` | the later stages |
+| `make signoff` | every stage to the hand-off views, the own checks, then `signoff run` |
+| `bash .ci/run` | the continuous-integration run |
+
+Each stage keeps a stamp of the content of its inputs, so `make` redoes only
+the stages whose inputs changed. Link `build/` to a cache folder of your own
+if you want results to survive a fresh checkout.
