@@ -97,6 +97,7 @@ module cec_engine_tb;
     axi_aclk = 0;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
+    $display("core_clk period %0.3f ns, axi_aclk period %0.3f ns", period_ns, 2 * period_ns);
     #(period_ns / 4.0);
     forever begin
       #(period_ns / 4.0);
@@ -115,8 +116,9 @@ module cec_engine_tb;
   endfunction
 
   function automatic void fail(string text);
-    $display("[%0d] ERROR %s", cyc, text);
     errors++;
+    if (finished) return;
+    $display("[%0d] ERROR %s", cyc, text);
     if (errors >= 12 && !finished) begin
       finished = 1;
       $display("too many errors, run stopped");
@@ -149,6 +151,7 @@ module cec_engine_tb;
   int issue_ring[32];
   int busy_run[9];
   longint last_issue_cycle;
+  int busy_holds;
   bit last_accept;
   bit last_handover;
 
@@ -260,7 +263,11 @@ module cec_engine_tb;
         misses = {misses, $sformatf(" %0d:%0d", b, first_miss)};
       end
     end
-    if (match_count == 1 || (item.cut && match_count > 0)) begin
+    if (item.cut && match_count > 0) begin
+      model = winner;
+      note($sformatf("register 0x%03h = 0x%08h cut off by a core reset, outputs of shots %0d to %0d consistent with it",
+                     item.address, item.data, item.low, item.high));
+    end else if (match_count == 1) begin
       model = winner;
       windows_resolved++;
       note($sformatf("register 0x%03h = 0x%08h took effect before shot %0d (window %0d to %0d)",
@@ -312,7 +319,11 @@ module cec_engine_tb;
     if (issue_ring[(c - 5) % 32] >= 0) return 0;
     in_flight = next_issue - next_handover;
     if (in_flight >= 8) return 0;
-    foreach (busy_run[b]) if (busy_run[b] >= 30) return 0;
+    foreach (busy_run[b])
+      if (busy_run[b] >= 30) begin
+        busy_holds++;
+        return 0;
+      end
     return 1;
   endfunction
 
@@ -672,7 +683,7 @@ module cec_engine_tb;
     return $urandom_range(99) < axi_bready_percent;
   endfunction
 
-  task automatic axi_write(input bit [9:0] address, input bit [31:0] data, input bit [3:0] strobe,
+  task automatic axi_write_now(input bit [9:0] address, input bit [31:0] data, input bit [3:0] strobe,
                            output bit [1:0] response, output bit answered, output bit valid_before_reset);
     bit address_done = 0;
     bit data_done = 0;
@@ -796,7 +807,7 @@ module cec_engine_tb;
     advance_model();
   endtask
 
-  task automatic axi_read(input bit [9:0] address, output bit [31:0] data, output bit [1:0] response,
+  task automatic axi_read_now(input bit [9:0] address, output bit [31:0] data, output bit [1:0] response,
                           output bit answered, output bit valid_before_reset, output longint accept_cycle,
                           output longint answer_cycle);
     bit address_done = 0;
@@ -855,6 +866,85 @@ module cec_engine_tb;
       if (!valid_before_reset && (response != RESP_SLVERR || data != 0))
         fail($sformatf("AXI read of 0x%03h cut off by a core reset answered %0d with 0x%08h, expected SLVERR and zero", address, response, data));
     end
+  endtask
+
+  // One process drives each direction, so that the tests only post requests and wait
+  // The simulator copies a task into every process that calls it, so one agent keeps the bench small.
+  typedef struct {
+    bit [9:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+  } axi_request_t;
+
+  axi_request_t write_requests[$];
+  axi_request_t read_requests[$];
+  int writes_posted;
+  int writes_done;
+  int reads_posted;
+  int reads_done;
+  event write_posted;
+  event write_finished;
+  event read_posted;
+  event read_finished;
+  bit [1:0] write_result_response;
+  bit write_result_answered;
+  bit write_result_early;
+  bit [31:0] read_result_data;
+  bit [1:0] read_result_response;
+  bit read_result_answered;
+  bit read_result_early;
+  longint read_result_accept;
+  longint read_result_answer;
+
+  initial begin
+    axi_request_t request;
+    forever begin
+      while (write_requests.size() == 0) @(write_posted);
+      request = write_requests.pop_front();
+      axi_write_now(request.address, request.data, request.strobe, write_result_response, write_result_answered, write_result_early);
+      writes_done++;
+      ->write_finished;
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    forever begin
+      while (read_requests.size() == 0) @(read_posted);
+      request = read_requests.pop_front();
+      axi_read_now(request.address, read_result_data, read_result_response, read_result_answered, read_result_early,
+                   read_result_accept, read_result_answer);
+      reads_done++;
+      ->read_finished;
+    end
+  end
+
+  task automatic axi_write(input bit [9:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output bit [1:0] response, output bit answered, output bit valid_before_reset);
+    int ticket = writes_posted;
+    writes_posted++;
+    write_requests.push_back('{address, data, strobe});
+    ->write_posted;
+    while (writes_done <= ticket) @(write_finished);
+    response = write_result_response;
+    answered = write_result_answered;
+    valid_before_reset = write_result_early;
+  endtask
+
+  task automatic axi_read(input bit [9:0] address, output bit [31:0] data, output bit [1:0] response,
+                          output bit answered, output bit valid_before_reset, output longint accept_cycle,
+                          output longint answer_cycle);
+    int ticket = reads_posted;
+    reads_posted++;
+    read_requests.push_back('{address, 0, 0});
+    ->read_posted;
+    while (reads_done <= ticket) @(read_finished);
+    data = read_result_data;
+    response = read_result_response;
+    answered = read_result_answered;
+    valid_before_reset = read_result_early;
+    accept_cycle = read_result_accept;
+    answer_cycle = read_result_answer;
   endtask
 
   // Register access with checks
@@ -1331,6 +1421,7 @@ module cec_engine_tb;
       end
     end
     drain();
+    note($sformatf("issue held %0d times by a busy run", busy_holds));
 
     // The intended read distances
     foreach (pair_first[p]) begin
@@ -1469,6 +1560,14 @@ module cec_engine_tb;
     offer_list(list);
     list.delete();
     note("grid shift 0 done");
+
+    // Every saturation must have been reached
+    note($sformatf("saturations: decay product %0d, charge %0d, offset high %0d, offset low %0d, coordinate high %0d, coordinate low %0d",
+                   model.product_saturations, model.charge_saturations, model.offset_saturations_high,
+                   model.offset_saturations_low, model.coordinate_saturations_high, model.coordinate_saturations_low));
+    if (model.product_saturations == 0 || model.charge_saturations == 0 || model.offset_saturations_high == 0 ||
+        model.offset_saturations_low == 0 || model.coordinate_saturations_high == 0 || model.coordinate_saturations_low == 0)
+      fail("testbench: a saturation case of the edges run was not reached");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1773,7 +1872,8 @@ module cec_engine_tb;
     wait_until(epochs[0].start + (last_pass_stamp + 4096 + 2) * 10);
     bank_stream(0, 160, 3);
     drain();
-    note("aliased cells hit");
+    note($sformatf("aliased cells hit, issue held %0d times by a busy run", busy_holds));
+    if (busy_holds == 0) fail("testbench: the busy-run hold never acted");
   endtask
 
   //--------------------------------------------------------------------------
@@ -2028,6 +2128,7 @@ module cec_engine_tb;
     next_handover = 0;
     next_model = 0;
     last_issue_cycle = -1000;
+    busy_holds = 0;
     last_accept = 0;
     last_handover = 0;
     epoch_live = 0;
@@ -2057,31 +2158,28 @@ module cec_engine_tb;
     stream_run = 0;
     stream_busy = 0;
     stream_position = 0;
+    writes_posted = 0;
+    writes_done = 0;
+    reads_posted = 0;
+    reads_done = 0;
     clear_issue_state();
     model = new();
     registers = new();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
     watchdog_cycles = 400000;
-    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d", test_name, seed);
+    if (!(test_name inside {"workload", "hazards", "edges", "backpressure", "registers", "aliasing", "decay",
+                            "core_reset", "axi_reset", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
 
-    case (test_name)
-      "workload": run_workload();
-      "hazards": run_hazards();
-      "edges": run_edges();
-      "backpressure": run_backpressure();
-      "registers": run_registers();
-      "aliasing": run_aliasing();
-      "decay": run_decay();
-      "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    // Final drain and the checks over the whole run
+  // Final drain and the checks over the whole run
+  task automatic finish_run();
     ready_mode = 0;
     drain();
     check_after_run();
@@ -2092,6 +2190,74 @@ module cec_engine_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  function automatic void seed_process();
+    int unsigned value = 1;
+    void'($value$plusargs("seed=%d", value));
+    void'($urandom(value));
+  endfunction
+
+  // One process for each test keeps every coroutine a moderate size
+  initial if ($test$plusargs("test=workload")) begin
+    seed_process();
+    run_workload();
+    finish_run();
   end
+
+  initial if ($test$plusargs("test=hazards")) begin
+    seed_process();
+    run_hazards();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=edges")) begin
+    seed_process();
+    run_edges();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=backpressure")) begin
+    seed_process();
+    run_backpressure();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=registers")) begin
+    seed_process();
+    run_registers();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=aliasing")) begin
+    seed_process();
+    run_aliasing();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=decay")) begin
+    seed_process();
+    run_decay();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=core_reset")) begin
+    seed_process();
+    run_core_reset();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=axi_reset")) begin
+    seed_process();
+    run_axi_reset();
+    finish_run();
+  end
+
+  initial if ($test$plusargs("test=random")) begin
+    seed_process();
+    run_random();
+    finish_run();
+  end
+
 
 endmodule

@@ -97,9 +97,23 @@ package cec_model_pkg;
     longint charge[CELLS];
     longint stamp[CELLS];
 
+    // Saturation events seen so far
+    int product_saturations;
+    int charge_saturations;
+    int offset_saturations_high;
+    int offset_saturations_low;
+    int coordinate_saturations_high;
+    int coordinate_saturations_low;
+
     function new();
       reset_registers();
       clear_grid();
+      product_saturations = 0;
+      charge_saturations = 0;
+      offset_saturations_high = 0;
+      offset_saturations_low = 0;
+      coordinate_saturations_high = 0;
+      coordinate_saturations_low = 0;
     endfunction
 
     function void reset_registers();
@@ -132,6 +146,12 @@ package cec_model_pkg;
       twin.decay_table = decay_table;
       twin.charge = charge;
       twin.stamp = stamp;
+      twin.product_saturations = product_saturations;
+      twin.charge_saturations = charge_saturations;
+      twin.offset_saturations_high = offset_saturations_high;
+      twin.offset_saturations_low = offset_saturations_low;
+      twin.coordinate_saturations_high = coordinate_saturations_high;
+      twin.coordinate_saturations_low = coordinate_saturations_low;
       return twin;
     endfunction
 
@@ -201,9 +221,12 @@ package cec_model_pkg;
 
     function longint decayed_charge(int column, int row, longint shot_stamp);
       int position;
+      longint product;
       if (column < 0 || column >= GRID_SIZE || row < 0 || row >= GRID_SIZE) return 0;
       position = row * GRID_SIZE + column;
-      return clamp((charge[position] * decay_factor(shot_stamp, stamp[position])) >>> 15, 0, CHARGE_MAX);
+      product = (charge[position] * decay_factor(shot_stamp, stamp[position])) >>> 15;
+      if (product > CHARGE_MAX) product_saturations++;
+      return clamp(product, 0, CHARGE_MAX);
     endfunction
 
     // Correct one shot and update its centre cell
@@ -231,8 +254,14 @@ package cec_model_pkg;
       offset_y = clamp(sum_y >>> 12, OFFSET_MIN, OFFSET_MAX);
       result[63:44] = 20'(clamp(longint'(field_x(record)) + offset_x, 0, COORD_MAX));
       result[43:24] = 20'(clamp(longint'(field_y(record)) + offset_y, 0, COORD_MAX));
+      if ((sum_x >>> 12) > OFFSET_MAX || (sum_y >>> 12) > OFFSET_MAX) offset_saturations_high++;
+      if ((sum_x >>> 12) < OFFSET_MIN || (sum_y >>> 12) < OFFSET_MIN) offset_saturations_low++;
+      if (longint'(field_x(record)) + offset_x > COORD_MAX || longint'(field_y(record)) + offset_y > COORD_MAX)
+        coordinate_saturations_high++;
+      if (longint'(field_x(record)) + offset_x < 0 || longint'(field_y(record)) + offset_y < 0) coordinate_saturations_low++;
 
       charge_in = (longint'(record[23:16]) * longint'(record[15:8]) * longint'(record[7:0])) >> 4;
+      if (centre_decayed + charge_in > CHARGE_MAX) charge_saturations++;
       charge[row * GRID_SIZE + column] = clamp(centre_decayed + charge_in, 0, CHARGE_MAX);
       stamp[row * GRID_SIZE + column] = shot_stamp;
       return result;

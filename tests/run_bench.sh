@@ -19,6 +19,7 @@ runs=(
   "+test=axi_reset"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=random +seed=3"
 )
 
 # Build with the options of the sign-off bench check
