@@ -37,7 +37,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan scan pdn place report ci-flow \
-        check-constraints check-floorplan check-floorplan-fails \
+        check-constraints check-constraints-fails check-floorplan check-floorplan-fails \
         signoff sim bench
 
 all: report
@@ -74,6 +74,17 @@ check-constraints: place
 	        exit 1; \
 	    fi; \
 	done
+
+# Show the constraint check failing on a copy of the func constraints without the shot output delays
+check-constraints-fails: place
+	grep -v 'shot_out_valid shot_out_data' constraints/func.sdc > $(FLOW_DIR)/func_without_outputs.sdc
+	if MODE=func SDC_OVERRIDE=$(FLOW_DIR)/func_without_outputs.sdc $(OPENROAD) flow/check_constraints.tcl \
+	        > $(FLOW_DIR)/check_constraints_fails.log 2>&1; then \
+	    echo "check-constraints-fails: the check passed constraints without output delays" >&2; \
+	    exit 1; \
+	fi
+	grep "check_constraints: func mode has" $(FLOW_DIR)/check_constraints_fails.log
+	@echo "check-constraints-fails: the check failed on the damaged constraints, as it should"
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log

@@ -5,7 +5,12 @@ set mode $::env(MODE)
 set_thread_count $threads
 read_views
 read_db $flow_dir/5_place.odb
-read_sdc constraints/$mode.sdc
+# Read the mode's constraints, or a damaged copy when the check is shown failing
+set sdc constraints/$mode.sdc
+if {[info exists ::env(SDC_OVERRIDE)]} {
+    set sdc $::env(SDC_OVERRIDE)
+}
+read_sdc $sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty, hold at the fast
+corner. Placement figures use estimated parasitics with ideal clocks. Area is
+the placed standard-cell area without fill. The record of each run is the file
+named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL and flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01-first-synthesis
+     - Drive the SRAM pins from bank flops
+     - synthesis, 9 and 6 lanes
+     -
+     -
+     -
+     -
+     -
+     - 952,788 and 972,801 (synthesis)
+   * - 02-first-placement
+     - Add constraints by mode and the flow through placement
+     - placement
+     - -2.973
+     - -297.9
+     - -0.177
+     - placer estimate 34.7% of tiles
+     - not routed
+     - 1,112,022
+   * - 03-placement-repair
+     - Map adders to Kogge-Stone trees
+     - placement
+     - -0.734
+     - -8.7
+     - -0.174
+     - placer estimate 33.9% of tiles
+     - not routed
+     - 1,157,527
+   * - 04-clock-tree-and-global-route
+     - Map adders to Kogge-Stone trees
+     - clock tree, global route (not converged)
+     - -1.018
+     - -19.9
+     - +0.080
+     - 4,673
+     - not routed
+     -
+   * - 05-rtl-path-fixes
+     - Drive the SRAM pins from bank flops
+     - placement
+     - -0.335
+     - -5.0
+     - -0.176
+     - placer estimate 34.1% of tiles
+     - not routed
+     - 1,198,643
+   * - 06-clock-tree-after-path-fixes
+     - Drive the SRAM pins from bank flops
+     - clock tree, global route (not converged)
+     - -0.418
+     - -3.4
+     - +0.080
+     - 9,242
+     - not routed
+     -
