@@ -24,8 +24,8 @@ Resets
 
 ``core_rst_n`` and ``axi_aresetn`` may be asserted at any time and
 independently. Each is released inside the block through a two-stage
-synchroniser. After a core reset the block clears its charge grid, which takes
-about 520 core cycles, and ``shot_in_ready`` stays low until then. Hold
+synchroniser. After a core reset the block clears its charge grid, and
+``shot_in_ready`` rises 515 core cycles after ``core_rst_n`` is released. Hold
 ``test_mode`` low in functional operation, because it bypasses every reset
 synchroniser.
 

@@ -129,8 +129,8 @@ The port is an AXI4-Lite slave with a 10-bit byte address and 32-bit data,
 without PROT. It handles one transaction at a time.
 
 * A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
-  high. ``s_axi_awready`` and ``s_axi_wready`` are then high together for one
-  cycle. The response follows when the write has been performed in the core
+  high. ``s_axi_awready`` and ``s_axi_wready`` come from one flip-flop, so
+  they are equal in every cycle, and are high for one cycle. The response follows when the write has been performed in the core
   (for a pausing register, after it has landed).
 * A read is accepted when ``s_axi_arvalid`` is high and no write is waiting.
   When a write and a read are both waiting on an idle port, the write is taken
@@ -139,7 +139,10 @@ without PROT. It handles one transaction at a time.
   is low are left unchanged.
 * ``OKAY`` (0) answers every access to a listed address. ``SLVERR`` (2)
   answers an access to an unlisted address (a read then returns zero) and an
-  accepted access that a core reset cut off.
+  accepted access that a core reset cut off. An access to an unlisted address
+  never pauses issue.
+* A response that is already valid when a core reset asserts keeps its
+  value until it is taken.
 * No ready signal is high while either domain is in reset.
 
 Registers
@@ -165,14 +168,17 @@ OKAY. Kernel coefficients read back sign-extended to 32 bits.
      - 0 ``CLEAR``
      - 0
      - yes
-     - writing 1 starts a grid clear; reads as zero
+     - writing 1 (with ``s_axi_wstrb[0]`` high) starts a grid clear; reads
+       as zero
    * - 0x004
      - ``STATUS``
      - R
      - 0 ``CLEAR_BUSY``, 1 ``IDLE``
      - 0, 1
      - no
-     - grid clear running; intake buffer, pipeline and output buffer empty
+     - grid clear running (also the clear after a core reset); intake
+       buffer, pipeline and output buffer empty (a running clear does not
+       clear ``IDLE``)
    * - 0x008
      - ``ORIGIN_X``
      - RW

@@ -179,8 +179,9 @@ the decayed charge at position k (zero outside the grid):
 * ``OY`` likewise with ``KERNEL_Y``,
 * corrected ``X = clamp(X + OX, 0, 2^20 - 1)``, and likewise for Y.
 
-The sum of nine products needs 37 bits with sign. OX and OY are zero for a
-shot whose centre is outside the grid.
+The centre enters the offsets as decayed (``C'_4``), before the shot's own
+charge is added. The sum of nine products needs 37 bits with sign. OX and OY
+are zero for a shot whose centre is outside the grid.
 
 Time stamps
 -----------
@@ -421,7 +422,9 @@ A core reset alone (``core_rst_n`` low, ``axi_aresetn`` high):
   and the origin are zero and shots pass unchanged,
 * holds ``shot_in_ready`` and ``shot_out_valid`` low from the assertion,
 * runs a grid clear after its release, with ``shot_in_ready`` low until the
-  clear ends, and restarts the tick counter then,
+  clear ends, and restarts the tick counter then (``shot_in_ready`` rises 515
+  cycles after ``core_rst_n`` is released: two synchroniser edges, 512 clear
+  edges and the ready flip-flop),
 * clears both ends of the register handshake, so the AXI4-Lite side accepts
   no address or data until both domains are out of reset. A write or read that
   the AXI4-Lite side has accepted and not yet answered is answered with

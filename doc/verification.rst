@@ -1,0 +1,147 @@
+Verification
+============
+
+The engine is verified against a bit-exact reference model by one
+self-checking testbench, ``cec_engine_tb``, written from the specification
+alone. The model (``tb/cec_model.sv``) keeps the grid with unbounded time
+stamps and no sweep, which the specification shows to give the same results
+as the RTL. The testbench follows the six issue conditions cycle by cycle from
+what it sees at the ports, so it knows every shot's issue edge and stamp, and
+it checks every output record bit for bit, ``shot_in_ready`` in every cycle
+and the cycle in which ``shot_out_valid`` rises.
+
+Where a pausing register write lands during traffic, the landing edge depends
+on the handshake and is not specified. The testbench then finds the one shot
+at which the write took effect and requires that exactly one boundary matches
+the outputs. Every run has a watchdog, an AXI4-Lite protocol monitor and
+progress lines, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+Run ``make bench`` (``tests/run_bench.sh``) to build the testbench with the
+sign-off's Verilator options and run every entry. The times are those of one
+run on the RTL at commit "Check the saturation cases and the busy-run hold are
+reached".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Time (s)
+   * - ``workload``
+     - 4,000 shots offered every two cycles with the output ready, realistic
+       table and kernels; prints ``FIGURE shot_interval_cycles`` (2.000) and
+       ``FIGURE latency_cycles`` (12); its activity gives the power workload
+     - 0.53
+   * - ``hazards``
+     - one cell, the other half of its word and another word of its bank at
+       read distances 2, 3, 4 and 6; a shot offered at distance 5 issues at 6;
+       long runs on one cell (the busy-run hold acts)
+     - 1.15
+   * - ``edges``
+     - grid edges and corners, shots outside on every side, saturation of
+       charge, decay product, offsets and X and Y, grid shift 0 and 15; fails
+       if a saturation case is not reached
+     - 0.12
+   * - ``backpressure``
+     - long and random output stalls, bursts offered every cycle (latency
+       12 + j for shot j), waiting shots stamped at issue
+     - 0.66
+   * - ``registers``
+     - every register with partial strobes, reset values, unlisted and
+       read-only addresses, kernel and table writes and a grid clear during
+       traffic, a write and a read offered together
+     - 0.78
+   * - ``aliasing``
+     - cells left for more than 4,096 ticks while the sweep runs, a sweep
+       racing a centre write, a long stream on three cells of one bank; fails
+       if the busy-run hold never acts
+     - 2.24
+   * - ``decay``
+     - a cell hit more often than every 64 ticks, a table of the form
+       0x8000 a^i
+     - 0.86
+   * - ``core_reset``
+     - core reset alone with shots flowing and an AXI4-Lite write and read
+       outstanding (both answered SLVERR), then an access and a shot in the
+       first cycle after release
+     - 0.23
+   * - ``axi_reset``
+     - AXI reset alone with shots flowing and a write in progress, then an
+       access and a shot in the first cycle after release
+     - 0.20
+   * - ``random`` (seeds 1 to 3)
+     - random shots, stalls and register traffic
+     - 0.34 to 0.41
+
+Each check of the testbench was seen to fail on a stand-in engine with one
+defect put in: a pipeline one cycle longer, stamps taken at acceptance, issue
+conditions 3 and 6 ignored, nine shots in flight, a nine-entry intake, a
+prescaler off by one, an unlisted address answered OKAY, kernels read back
+without sign extension, a 400-cycle clear, a read served before a waiting
+write, a dropped write response, registers not reset by a core reset, and Y
+corrupted at its lower bound.
+
+Not checked: the port levels in seven cycles of the ``core_reset`` run, where
+the issue edges of the shots that the reset flushed are unknown, and
+``STATUS.IDLE`` during a clear.
+
+Mutants
+-------
+
+The sign-off mutant check (in CI) passed at commit "Check the saturation cases
+and the busy-run hold are reached". These mutants survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Status
+   * - 5
+     - the write-address state of the AXI4-Lite slave taken as always active
+       when the request address is loaded
+     - open
+   * - 24
+     - one carry bit of the first carry-save level of bank 1's decay
+       multiplier inverted
+     - open
+   * - 25
+     - bit 1 of bank 3's product sum inverted before the final add
+     - open
+   * - 98
+     - bank 7's sweep read enable stuck at 1
+     - open
+
+Coverage of lines and branches has not been measured yet. It joins CI at RTL
+freeze.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - ``make check-floorplan``
+     - utilisation, SRAM rows, orientations and halos, pin sides, supply
+       pins on TopMetal1, routing layers, every flip-flop a scan flip-flop,
+       no 1024x32 SRAM in any netlist, LEF, DEF or instance
+     - ``make check-floorplan-fails`` (one SRAM turned, one cell in a halo)
+   * - ``make check-constraints``
+     - ``check_setup`` in both modes on the placed design, and no name that
+       matches nothing
+     - ``make check-constraints-fails`` (func constraints without the shot
+       output delays)
+   * - ``scripts/scan_shift_sim.sh``
+     - shifts a pattern through all eight chains of a netlist in shift mode
+       and checks every bit and each chain's length
+     - ``--swap`` (two scan links exchanged)
+   * - ``scripts/xprop_check.sh``
+     - four-state simulation in Icarus in which no control output may be
+       unknown after reset
+     - ``--no-reset``

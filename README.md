@@ -11,26 +11,28 @@ Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 ![Placed layout](runs/place.png)
 
 The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement and clock tree are complete; global routing does
-not yet converge, so no routed database, GDS or whole sign-off run exists.
-The open items are listed in `signoff/pending`.
+the flow through placement and the clock tree run and are checked in CI;
+global routing does not converge yet, because the placer splits banks across
+the SRAM rows (`runs/04`), so no routed database, GDS, hand-off view or whole
+sign-off run exists. The open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload` on RTL, sign-off bench check, commit "Fix the boundary search" |
+| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload`, sign-off bench check at commit "Check the saturation cases and the busy-run hold are reached" |
 | Latency, shot in to shot out | at most 14 cycles | 12 cycles | same run |
-| Bit-exact to the reference model | every record | every record in 10 runs | same check |
-| core_clk at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | placed WNS -0.73 ns, after clock tree -1.02 ns | runs 03 and 04 |
-| Hold at fast | >= 0 | +0.080 ns after clock tree | run 04 |
-| Shot input paths | 2.78 ns budget | slack -0.01 ns placed | run 03 |
-| Starting utilisation | 52% of the free core | 51.7% | run 03 floorplan |
-| Die | 3:2 rectangle | 2387.07 x 1591.38 um | run 03 floorplan |
-| SRAMs | nine 512x64, no 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist; none named 1024x32 | `make check-floorplan` |
-| Scan | eight balanced chains | 8 chains of 775 to 776 flops, lockup latches at domain changes | run 04 |
+| Bit-exact to the reference model | every record | every record of 12 runs | same check |
+| Mutants caught | 26 of 30, 14 of 20 in control | check passed, 4 survivors listed in `doc/verification.rst` | sign-off mutant check, same commit |
+| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.335 ns placed, -0.418 ns after the clock tree | `runs/05`, `runs/06` |
+| Hold at fast | WNS >= 0 | +0.080 ns after the clock tree | `runs/06` |
+| Shot input paths | 2.785 ns | slack +0.121 ns placed | `runs/05` |
+| Starting utilisation | 52% of the free core | 51.9% | `runs/05` floorplan |
+| Die | 3:2 rectangle | 2404.08 x 1602.72 um | `runs/05` floorplan |
+| SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 | `make check-floorplan` in CI |
+| Scan | eight balanced chains | 8 chains of 868 to 869 flops; shift simulation passes | `runs/06` |
+| Routing, DRC, LVS, antennas | clean | not reached: global routing overflows | `runs/04`, `runs/06` |
 | Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database |
-| DRC, LVS, antennas | clean | not run | no routed database |
 
 Runs are recorded in `runs/`, which holds the table of runs and a short record
 of each run that decided something.
