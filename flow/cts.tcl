@@ -159,7 +159,7 @@ proc pin_arrival {pin} {
 }
 
 # Tap each SRAM clock ahead of the register tree
-# The lead shortens the SRAM read path by about 0.4 ns and covers part of the SRAM input hold
+# The early SRAM clock shortens the SRAM read path by about 0.4 ns and covers part of the SRAM input hold
 # (0.92 ns on the address and 1.01 ns on data and mask at slow). A buffer beside the clock pin takes
 # the tap. Candidates are tried in order of their predicted arrival, and the closest measured one stays.
 set lead 0.5

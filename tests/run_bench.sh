@@ -50,7 +50,7 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$out/obj/bench" +verilator+seed+1 $run "+period_ns=$period_ns" >"$log" 2>&1
   code=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v end="$(date +%s.%N)" -v start="$start" 'BEGIN { printf "%.2f", end - start }')
   last=$(grep -v -E '^- |^FIGURE |^\s*$' "$log" | tail -n 1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
