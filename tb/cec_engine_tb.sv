@@ -683,6 +683,28 @@ module cec_engine_tb;
     return $urandom_range(99) < axi_bready_percent;
   endfunction
 
+  // Idle bus values
+  // A channel's address, data and strobes change every cycle while its valid is low, as AXI allows, so that the
+  // slave is seen to take them only at a transfer. A generator of its own leaves the tests' $urandom streams as
+  // they were.
+  int unsigned bus_noise = 32'h2545_f491;
+
+  function automatic int unsigned next_bus_noise();
+    bus_noise ^= bus_noise << 13;
+    bus_noise ^= bus_noise >> 17;
+    bus_noise ^= bus_noise << 5;
+    return bus_noise;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!s_axi_awvalid) s_axi_awaddr = 10'(next_bus_noise());
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = next_bus_noise();
+      s_axi_wstrb = 4'(next_bus_noise());
+    end
+    if (!s_axi_arvalid) s_axi_araddr = 10'(next_bus_noise());
+  end
+
   task automatic axi_write_now(input bit [9:0] address, input bit [31:0] data, input bit [3:0] strobe,
                            output bit [1:0] response, output bit answered, output bit valid_before_reset);
     bit address_done = 0;
@@ -1877,7 +1899,71 @@ module cec_engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // decay: table of the form 0x8000 * a^i, and cells hit many times per tick period
+  // decay: table of the form 0x8000 * a^i, and cells hit many times per tick period, then products whose
+  // dropped bits lie at the truncation boundary
+
+  // Factor that leaves the given dropped bits in an odd charge times the factor
+  function automatic int unsigned factor_for_remainder(int unsigned charge, bit [14:0] remainder);
+    bit [14:0] inverse = 15'(charge);
+
+    // Refine the inverse modulo 2^15, each step doubling its correct low bits
+    repeat (4) inverse = inverse * (15'd2 - 15'(charge) * inverse);
+    return 15'(remainder * inverse);
+  endfunction
+
+  task automatic run_truncation_boundary();
+    int kernel_x[9];
+    int kernel_y[9];
+    bit [14:0] remainders[4] = '{15'h7FFE, 15'h7FFF, 15'h0000, 15'h0001};
+    int bank_trials[9] = '{default: 0};
+    int trials = 0;
+
+    // Weight the centre heavily so that one unit of its decayed charge moves the offsets
+    foreach (kernel_x[k]) begin
+      kernel_x[k] = $urandom_range(200) - 100;
+      kernel_y[k] = $urandom_range(200) - 100;
+    end
+    kernel_x[4] = 2047;
+    kernel_y[4] = 1365;
+    program_kernels(kernel_x, kernel_y);
+
+    // Cells four apart, so that no neighbourhood holds two of them and each starts at zero
+    for (int row = 64; row < 96; row += 4) begin
+      for (int column = 1; column < 96; column += 4) begin
+        bit [14:0] remainder = remainders[trials % 4];
+        int width;
+        int height;
+        int dose;
+        int unsigned charge;
+        int unsigned factor;
+
+        // Charge the fresh cell with an odd charge from the full range
+        do begin
+          width = 1 + $urandom_range(254);
+          height = 1 + $urandom_range(254);
+          dose = 1 + $urandom_range(254);
+          charge = (width * height * dose) >> 4;
+        end while (charge % 2 == 0);
+        offer(shot_at(column, row, width, height, dose));
+        drain();
+
+        // Program the factor for an age of zero or one period, above 1.0 where the charge allows it
+        factor = factor_for_remainder(charge, remainder);
+        if (charge < (1 << 19) && $urandom_range(1)) factor += 32'h8000;
+        if (15'(charge * factor) != remainder)
+          fail($sformatf("testbench: factor 0x%04h leaves 0x%04h below bit 15 of charge %0d", factor, 15'(charge * factor), charge));
+        write_reg(ADDR_DECAY_TABLE, factor);
+        write_reg(ADDR_DECAY_TABLE + 10'd4, factor);
+
+        // Hit the cell again so that its decayed charge enters the offsets
+        offer(random_shot_at(column, row));
+        bank_trials[cell_bank(column, row)]++;
+        trials++;
+      end
+    end
+    drain();
+    note($sformatf("%0d truncation boundary products, per bank %p", trials, bank_trials));
+  endtask
 
   task automatic run_decay();
     int kernel_x[9] = '{-120, 30, 130, -250, 400, 240, -110, 25, 125};
@@ -1900,6 +1986,7 @@ module cec_engine_tb;
       if (step % 20 == 19) note($sformatf("decay step %0d, tick %0d", step + 1, tick_at(0, cyc)));
     end
     drain();
+    run_truncation_boundary();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2196,6 +2283,7 @@ module cec_engine_tb;
     int unsigned value = 1;
     void'($value$plusargs("seed=%d", value));
     void'($urandom(value));
+    bus_noise = 32'h2545_f491 ^ (value * 32'h9e37_79b9);
   endfunction
 
   // One process for each test keeps every coroutine a moderate size
