@@ -21,8 +21,8 @@ Runs
 
 Run ``make bench`` (``tests/run_bench.sh``) to build the testbench with the
 sign-off's Verilator options and run every entry. The times are those of one
-run on the RTL at commit "Check the saturation cases and the busy-run hold are
-reached".
+run on the RTL at commit "Drive the AXI4-Lite buses while idle and test decay
+products at the cut-off bit".
 
 .. list-table::
    :header-rows: 1

@@ -20,10 +20,10 @@ sign-off run exists. The open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload`, sign-off bench check at commit "Check the saturation cases and the busy-run hold are reached" |
+| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload`, sign-off bench check at commit "Drive the AXI4-Lite buses while idle and test decay products at the cut-off bit" |
 | Latency, shot in to shot out | at most 14 cycles | 12 cycles | same run |
 | Bit-exact to the reference model | every record | every record of 12 runs | same check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors shown unobservable in `doc/verification.rst` | sign-off mutant check at commit "Drive the AXI4-Lite buses while idle and test decay products at the cut-off bit" |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; why the two survivors change no port is in `doc/verification.rst` | sign-off mutant check at commit "Drive the AXI4-Lite buses while idle and test decay products at the cut-off bit" |
 | core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.335 ns placed, -0.418 ns after the clock tree | `runs/05`, `runs/06` |
 | Hold at fast | WNS >= 0 | +0.080 ns after the clock tree | `runs/06` |
 | Shot input paths | 2.785 ns | slack +0.121 ns placed | `runs/05` |
