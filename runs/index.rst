@@ -73,3 +73,12 @@ named in the first column.
      - 9,242
      - not routed
      -
+   * - 07-bank-fences
+     - Drive the SRAM pins from bank flops (scripts copied and changed)
+     - global placement (stopped, GPL-0307)
+     -
+     -
+     -
+     -
+     - not routed
+     -
