@@ -55,7 +55,7 @@ The placer treats a region as a fence that other cells may not enter, and the
 three channel regions cover most of the free core. A region also catches only
 registers, because the flattened netlist keeps no bank name on the gates.
 
-The next step is hierarchical synthesis, so that every gate keeps its bank's
-name, with one fence per bank sized to that bank's cells along its SRAM's pin
-edge, and scan stitching inside each fence. It was not run in this session, so
-no detailed route, GDS or whole sign-off exists yet.
+The next step tried was hierarchical synthesis, so that every gate keeps its
+bank's name, with one fence per bank along its SRAM's pin edge (recorded in
+"Bank fences with hierarchical synthesis"). No detailed route, GDS or whole
+sign-off exists yet.
