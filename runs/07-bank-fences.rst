@@ -32,3 +32,25 @@ Not tried yet, in order: fences inset from the SRAM halo edges with the
 channels grown to keep their area; placement guides instead of fences;
 pre-placing each bank's cells in its half channel and running global
 placement from that start.
+
+Moving the misplaced bank cells
+-------------------------------
+
+The third approach was tried on the same hierarchical netlist without fences.
+After ordinary placement (WNS -0.266 ns at slow, a short global route
+overflowing 10,843 gcell edges), a script moved every bank cell that stood
+beside an SRAM column in the wrong channel into its own channel, then
+legalised::
+
+    move: 6530 bank cells moved into their channel
+    [INFO DPL-0005] Max displacement: +/- 4166 sites horizontally, +/- 105 rows vertically.
+    worst slack max -14.399
+    Total          2289063       1318980           57.62%            41 / 46 / 194789
+
+A quarter of the banks' cells (6,530) had been placed in the wrong channel,
+which confirms the cause. The channels cannot take them back, because the
+placer had also filled them with spine logic, so legalisation spread the cells
+along the channels by up to 2 mm and both timing and routing collapsed. The
+channels must be sized for their four banks (about 154,000 um2 of bank cells
+each) and kept for them, which is a floorplan change: taller channels, or a
+stack with fewer SRAM rows back to back, before any fence can hold.
