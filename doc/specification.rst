@@ -456,7 +456,8 @@ Floorplan
 The SRAMs stand in rows of two, one flush with the west core edge and one
 flush with the east, with a vertical spine between them. The east banks are
 mirrored, so every bank's stamp bits (SRAM bits 63:40) lie at the end of its
-pin edge nearest the spine. Bank 8 stands in the south band.
+pin edge nearest the spine. Bank 8 stands on the south core edge at the foot
+of the spine, with its pins up.
 
 .. list-table::
    :header-rows: 1
@@ -484,24 +485,36 @@ pin edge nearest the spine. Bank 8 stands in the south band.
    * - south band
      - intake, shot input pins
      - corrector, shot output pins
-     - bank 8 (MX) in the middle, pins up; registers and AXI4-Lite pins on
-       the south edge
+     - bank 8 (MX) on the south core edge between the columns, pins up;
+       registers and AXI4-Lite west of it, with their pins on the south
+       edge west of bank 8
 
 A halo of 40 um is kept on every SRAM pin edge and 10 um on the other edges.
-Each channel holds the capture, half select, write data and sweep of the
-four banks that face it, and each bank's multiplier cluster sits at the spine
-end of its channel. The spine holds the router, the decay table, the rotator
-and the predictor. No pin stands on the north edge, which abuts the DAC
-block.
+Each bank's cells (capture, half select, write data, sweep, multiplier
+cluster and update) stand in a fence along its SRAM's pin edge, as wide as
+the SRAM and one row clear of its halo. The two fences of a channel stand back
+to back. Bank 8's fence lies across the spine above its pin halo. The spine
+holds the router, the decay table, the rotator and the predictor. No pin
+stands on the north edge, which abuts the DAC block.
+
+The fences steer placement only. The global placer of the installed
+OpenROAD cannot place into fences beside fixed macros (it counts every SRAM
+inside each fence and diverges), so the cells are placed without them, each
+bank cell outside its fence is then moved to the nearest point inside it,
+every other cell inside a fence is moved out towards the spine, and the
+placer spreads the result again from there with a high density penalty, in
+two rounds. The fences are lifted before repair, the clock tree and
+legalisation, so that a buffer on a bank net may stand beside its loads.
 
 The outline is derived from the synthesised area in ``flow/floorplan.tcl``.
 Utilisation is the standard-cell area (every flip-flop counted as its scan
 flip-flop) over the core area that the SRAMs and their halos leave free, and
-it starts at 52%. With the SRAM stack's fixed height ``H0`` (five SRAM
-heights and their halos), the blocked area ``B`` and the cell area ``A``, the
-core height ``H`` solves ``1.5 H^2 + c H - (A / 0.52 + B) = 0`` for a 3:2 die
-(``c`` accounts for the margins round the core). The free height ``H - H0``
-is shared by channel 1, channel 2 and the south band.
+it starts at 52%. A fence is sized for the largest bank at 55%. A column's
+fixed height ``H0`` is four SRAM heights, their halos and two channels of
+two fences and three rows each. With the blocked area ``B`` and the cell area
+``A``, the core height ``H`` solves ``1.5 H^2 + c H - (A / 0.52 + B) = 0``
+for a 3:2 die (``c`` accounts for the margins round the core), and the
+column leaves a south band of ``H - H0``, which must clear bank 8.
 
 .. list-table::
    :header-rows: 1
@@ -511,24 +524,31 @@ is shared by channel 1, channel 2 and the south band.
    * - SRAM
      - 784.48 x 191.34 um
    * - cell area with scan flip-flops
-     - 1,066,272 um2
+     - 1,058,650 um2
    * - SRAMs with halos
      - 1,712,182 um2
-   * - stack height H0
-     - 1,196.70 um
+   * - column height H0
+     - 1,386.28 um
    * - core
-     - 2,383.68 x 1,580.04 um
+     - 2,377.92 x 1,576.26 um
    * - die
-     - 2,404.08 x 1,602.72 um (3:2)
+     - 2,398.41 x 1,598.94 um (3:2)
    * - spine between halos
-     - 774.72 um
+     - 788.96 um
+   * - bank fence
+     - 27 rows (102.06 um), 43,092 to 43,185 um2 of cells, 53.6 to 53.9%
+       full
    * - channels 1 and 2
-     - 33 rows each
+     - 57 rows each between the halos
+   * - south band under the columns
+     - 189.98 um
+   * - cells outside the banks
+     - 670,143 um2, 51.0% of the core outside the fences
    * - utilisation of the free core at the floorplan
-     - 51.9%
+     - 52.0%
 
-The figures come from the floorplan of the run recorded as "RTL path fixes
-at placement". The outline follows the synthesised area until RTL freeze.
+The figures come from the floorplan of the run recorded as "Bank fences
+applied after global placement".
 
 The power grid has Metal1 followpins, vertical TopMetal1 stripes joined to
 them by stacked vias, and horizontal Metal5 stripes over every SRAM that cross

@@ -5,7 +5,8 @@ BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: stitch cts groute route final gds views eco scan-sim scan-sim-fails xprop xprop-fails measure
+.PHONY: stitch cts groute route final gds views eco scan-sim scan-sim-fails xprop xprop-fails measure \
+        memories memories-fails
 
 # Scan chains on the legal placement
 stitch: place
@@ -75,6 +76,21 @@ xprop-fails: final
 	    exit 1; \
 	fi
 	@echo "xprop-fails: the check failed on the netlist without resets, as it should"
+
+# The withdrawn 1024x32 SRAM is nowhere in the netlist, the LEF list or the GDS
+MEMORY_CHECK = klayout -b -r scripts/check_memories.py -rd lefs=$(FLOW_DIR)/final_lefs.txt -rd gds=$(FLOW_DIR)/final.gds -rd top=cec_engine
+
+memories: gds
+	$(MEMORY_CHECK) -rd netlist=$(FLOW_DIR)/final.v
+
+# Show the memory check failing on a copy of the netlist with one SRAM swapped for the 1024x32
+memories-fails: gds
+	sed '0,/^ *RM_IHPSG13_1P_512x64_c2_bm_bist /s//RM_IHPSG13_1P_1024x32_c2_bm_bist /' $(FLOW_DIR)/final.v > $(FLOW_DIR)/final_1024x32.v
+	if $(MEMORY_CHECK) -rd netlist=$(FLOW_DIR)/final_1024x32.v; then \
+	    echo "memories-fails: the check passed a netlist with a 1024x32 SRAM" >&2; \
+	    exit 1; \
+	fi
+	@echo "memories-fails: the check failed on the netlist with a 1024x32 SRAM, as it should"
 
 measure: final
 	$(OPENROAD) scripts/measure_layout.tcl 2>&1 | tee $(FLOW_DIR)/reports/measure.txt

@@ -21,20 +21,14 @@ set srams [find_srams]
 set sram_width [expr {[[[dict get $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[dict get $srams 0] getMaster] getHeight] / double($dbu)}]
 
-# Find each bank's hierarchy prefix from its SRAM's name
-set bank_prefix [dict create]
-dict for {bank inst} $srams {
-    set name [$inst getName]
-    regexp -indices {bank[^0-9.]*[0-9]+} $name span
-    set end [string first . $name [lindex $span 1]]
-    dict set bank_prefix $bank [string range $name 0 $end]
-}
-
-# Measure cell area with every flop at its scan size
-# Scan replacement runs after the floorplan, so each flop counts at the area of its scan twin.
+# Measure cell area with every flop at its scan size, in total and by bank
+# Scan replacement runs after the floorplan, so each flop counts at the area of its scan twin. Synthesis keeps
+# each charge bank as a module, so every cell of bank N is named u_bank_N/...
 set cell_area 0.0
+set bank_area [dict create]
 set bank_flop_area [dict create]
-dict for {bank prefix} $bank_prefix {
+for {set bank 0} {$bank < 9} {incr bank} {
+    dict set bank_area $bank 0.0
     dict set bank_flop_area $bank 0.0
 }
 foreach inst [$block getInsts] {
@@ -43,42 +37,54 @@ foreach inst [$block getInsts] {
         continue
     }
     set area_master $master
-    if {[regexp {^sg13g2_d(f.*)$} [$master getName] -> rest]} {
+    set flop [regexp {^sg13g2_d(f.*)$} [$master getName] -> rest]
+    if {$flop} {
         set area_master [[ord::get_db] findMaster sg13g2_sd$rest]
         if {$area_master eq "NULL"} {
             error "floorplan: no scan twin for [$master getName]"
         }
-        set area [expr {[$area_master getArea] / double($dbu * $dbu)}]
-        dict for {bank prefix} $bank_prefix {
-            if {[string first $prefix [$inst getName]] == 0} {
-                dict set bank_flop_area $bank [expr {[dict get $bank_flop_area $bank] + $area}]
-            }
+    }
+    set area [expr {[$area_master getArea] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^u_bank_([0-8])[./]} [$inst getName] -> bank]} {
+        dict set bank_area $bank [expr {[dict get $bank_area $bank] + $area}]
+        if {$flop} {
+            dict set bank_flop_area $bank [expr {[dict get $bank_flop_area $bank] + $area}]
         }
     }
-    set cell_area [expr {$cell_area + [$area_master getArea] / double($dbu * $dbu)}]
+}
+set largest_bank [tcl::mathfunc::max {*}[dict values $bank_area]]
+if {$largest_bank < 1000.0} {
+    error "floorplan: no bank cells found (largest bank [format %.0f $largest_bank] um2); is the netlist flat?"
 }
 
 # Derive the core from the SRAM stack
 #
-# From north to south the stack is: row 1 (banks 0, 1, pins down), channel 1, row 2 (banks 2, 3, pins up),
-# row 3 (banks 4, 5, pins down), channel 2, row 4 (banks 6, 7, pins up), then the south band with bank 8
-# (pins up) standing on a strip of registers and AXI4-Lite logic along the south edge.
-# Every SRAM keeps 40 um clear on its pin edge and 10 um elsewhere, so rows 2 and 3 stand 20 um apart
-# and each channel loses 80 um to halos.
+# Each bank's cells stand in a fence of its own along its SRAM's pin edge, as wide as the SRAM and
+# fence_rows rows high, sized for the largest bank at the fence density. From north to south a column
+# (west and east alike) is: row 1 (banks 0, 1, pins down), channel 1 (fences of banks 0 and 2, back to
+# back), row 2 (banks 2, 3, pins up), row 3 (banks 4, 5, pins down), channel 2 (fences of banks 4 and 6),
+# row 4 (banks 6, 7, pins up), then the south band. Bank 8 stands at the foot of the spine with its pins
+# up and its fence above them. The spine between the columns, the rest of the south band and the rows
+# beside the fences hold everything outside the banks.
 #
-#   fixed height  H0 = 5 h + 4 x 40 (rows 1 to 4) + 20 (rows 2 and 3) + 10 (row 4) + 40 + 10 (bank 8)
+# Every SRAM keeps 40 um clear on its pin edge and 10 um elsewhere. A channel is its two halos, the two
+# fences and three rows: one between each fence and its halo, so that no fence touches a blockage, and
+# one to snap the fences to the row grid.
+#
 #   blocked area  B  = 2 (w + 10)(h + 40) + 6 (w + 10)(h + 50) + (w + 20)(h + 50)
 #   core width    W  = 1.5 H + c, c = 3 my - 2 mx, for a 3:2 die with margins mx and my round the core
 #   utilisation   u  = A / (W H - B) = 0.52
 #
-# so H solves 1.5 H^2 + c H - (A / u + B) = 0. The free height H - H0 is shared equally by channel 1,
-# channel 2 and the south band. Bank 8 stands one bank strip (half a channel) below row 4's halo, and
-# the rest of the south band lies under it.
+# so H solves 1.5 H^2 + c H - (A / u + B) = 0. The column then leaves the south band S = H - H0, which
+# must clear bank 8 (S + 10 > h) so that bank 8 can stand beside the columns' foot.
 set w $sram_width
 set h $sram_height
 set c [expr {3 * $core_margin_y - 2 * $core_margin_x}]
 set u $target_utilisation
-set fixed_height [expr {5 * $h + 4 * $halo_pin_edge + 2 * $halo_other + $halo_other + $halo_pin_edge + $halo_other}]
+set fence_rows [expr {int(ceil($largest_bank / $fence_density / $w / $row_height))}]
+set channel_rows [expr {2 * $fence_rows + 3}]
+set fixed_height [expr {4 * $h + 4 * $halo_pin_edge + 2 * $halo_other + $halo_other + 2 * $channel_rows * $row_height}]
 set blocked [expr {2 * ($w + $halo_other) * ($h + $halo_pin_edge) \
     + 6 * ($w + $halo_other) * ($h + $halo_pin_edge + $halo_other) \
     + ($w + 2 * $halo_other) * ($h + $halo_pin_edge + $halo_other)}]
@@ -90,43 +96,31 @@ set die_width [expr {$die_aspect * $die_height}]
 set core_width [expr {floor(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
 set free_area [expr {$core_width * $core_height - $blocked}]
 set utilisation [expr {$cell_area / $free_area}]
-
-# Share the free height between the channels
-set free_height [expr {$core_height - $fixed_height}]
-set channel_rows [expr {int(floor($free_height / 3.0 / $row_height))}]
-set strip_rows [expr {$channel_rows / 2}]
-set south_rows [expr {int(floor(($free_height - 2 * $channel_rows * $row_height) / $row_height))}]
-set under_rows [expr {$south_rows - $strip_rows}]
+set south_height [expr {$core_height - $fixed_height}]
 set spine_width [expr {$core_width - 2 * ($w + $halo_other)}]
-
-# Check that each strip holds its bank's registers
-# A strip carries the capture, write data and sweep registers along the SRAM pins. The multiplier cluster,
-# with the product and result registers, sits at the spine end of the channel, and its area stands in for
-# the select and write logic that the strip keeps beside its registers.
-set strip_capacity [expr {$strip_rows * $row_height * $w * $u}]
-set strip_shortfall {}
-dict for {bank area} $bank_flop_area {
-    if {$area > $strip_capacity} {
-        lappend strip_shortfall "bank $bank needs [format %.0f $area] um2"
-    }
-}
+set fence_area [expr {$w * $fence_rows * $row_height}]
+set bank8_fence_area [expr {$spine_width * $fence_rows * $row_height}]
+set outside_area [expr {$free_area - 8 * $fence_area - $bank8_fence_area}]
+set outside_cells [expr {$cell_area - [tcl::mathop::+ {*}[dict values $bank_area]]}]
 
 # Report the derivation
 set lines {}
 lappend lines [format "%-34s %10.0f um2" "cell area with scan flops (A)" $cell_area]
 lappend lines [format "%-34s %10.2f x %.2f um" "SRAM (w x h)" $w $h]
 lappend lines [format "%-34s %10.0f um2" "SRAMs and halos (B)" $blocked]
-lappend lines [format "%-34s %10.2f um" "fixed stack height (H0)" $fixed_height]
+lappend lines [format "%-34s %10.2f um" "fixed column height (H0)" $fixed_height]
 lappend lines [format "%-34s %10.2f x %.2f um" "die" $die_width $die_height]
 lappend lines [format "%-34s %10.2f x %.2f um" "core" $core_width $core_height]
-lappend lines [format "%-34s %10.2f um" "spine, between halos" [expr {$spine_width - 2 * $halo_other}]]
+lappend lines [format "%-34s %10.2f um" "spine, between halos" $spine_width]
+lappend lines [format "%-34s %10d rows" "bank fence" $fence_rows]
 lappend lines [format "%-34s %10d rows" "channel 1 and 2, free" $channel_rows]
-lappend lines [format "%-34s %10d rows" "bank strip" $strip_rows]
-lappend lines [format "%-34s %10d rows" "south band under bank 8" $under_rows]
-lappend lines [format "%-34s %10.0f um2" "strip capacity at target" $strip_capacity]
-dict for {bank area} $bank_flop_area {
-    lappend lines [format "%-34s %10.0f um2" "bank $bank registers" $area]
+lappend lines [format "%-34s %10.2f um" "south band under the columns" $south_height]
+dict for {bank area} $bank_area {
+    lappend lines [format "%-34s %10.0f um2 (%.1f%% of its fence, flops %.0f um2)" "bank $bank cells" $area \
+        [expr {100.0 * $area / ($bank == 8 ? $bank8_fence_area : $fence_area)}] [dict get $bank_flop_area $bank]]
 }
+lappend lines [format "%-34s %10.0f um2 (%.1f%% of the core outside the fences)" "cells outside the banks" \
+    $outside_cells [expr {100.0 * $outside_cells / $outside_area}]]
 lappend lines [format "%-34s %10.1f %%" "utilisation of the free core" [expr {100 * $utilisation}]]
 file mkdir $flow_dir/reports
 set handle [open $flow_dir/reports/floorplan.txt w]
@@ -135,11 +129,8 @@ foreach line $lines {
     puts $handle $line
 }
 close $handle
-if {[llength $strip_shortfall]} {
-    error "floorplan: bank strips too short: [join $strip_shortfall {, }]"
-}
-if {$under_rows < 10} {
-    error "floorplan: only $under_rows rows under bank 8 for the registers and AXI4-Lite logic"
+if {$south_height + $halo_other <= $h + $row_height} {
+    error "floorplan: the south band ([format %.1f $south_height] um) does not clear bank 8"
 }
 
 # Create die, core and rows
@@ -163,11 +154,12 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set channel_height [expr {$channel_rows * $row_height}]
 set row_bottom(1) [expr {$core_top - $h}]
-set row_bottom(2) [expr {$row_bottom(1) - 2 * $halo_pin_edge - $channel_rows * $row_height - $h}]
+set row_bottom(2) [expr {$row_bottom(1) - 2 * $halo_pin_edge - $channel_height - $h}]
 set row_bottom(3) [expr {$row_bottom(2) - 2 * $halo_other - $h}]
-set row_bottom(4) [expr {$row_bottom(3) - 2 * $halo_pin_edge - $channel_rows * $row_height - $h}]
-set bank8_bottom [expr {$row_bottom(4) - $halo_other - $strip_rows * $row_height - $halo_pin_edge - $h}]
+set row_bottom(4) [expr {$row_bottom(3) - 2 * $halo_pin_edge - $channel_height - $h}]
 set pins_down {1 1 0 0 1 1 0 0}
 for {set bank 0} {$bank < 8} {incr bank} {
     set row [expr {$bank / 2 + 1}]
@@ -184,8 +176,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     place_macro -macro_name [[dict get $srams $bank] getName] -location [list $x $y] -orientation $orient -exact
 }
 set x [expr {round(($core_left + $core_right - $w) / 2.0 / $site_width) * $site_width}]
-set y [expr {round($bank8_bottom * 200) / 200.0}]
-place_macro -macro_name [[dict get $srams 8] getName] -location [list $x $y] -orientation MX -exact
+place_macro -macro_name [[dict get $srams 8] getName] -location [list $x $core_bottom] -orientation MX -exact
 dict for {bank inst} $srams {
     $inst setPlacementStatus FIRM
 }
@@ -228,6 +219,65 @@ dict for {bank inst} $srams {
     }
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
+
+# Fence each bank's cells along its SRAM's pin edge
+# The fences steer global placement only: place.tcl removes them before repair, the clock tree and
+# legalisation, so that buffers on bank nets may stand beside the cells they drive. Every fence lies on
+# whole rows, one row clear of the halo blockage, so that the placer counts no SRAM or blockage inside it.
+proc snap_up {y} {
+    global core_bottom row_height
+    return [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}]
+}
+proc snap_down {y} {
+    global core_bottom row_height
+    return [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
+}
+set fence_height [expr {$fence_rows * $row_height}]
+set spine_left [expr {$core_left + $w + $halo_other}]
+set spine_right [expr {$core_right - $w - $halo_other}]
+for {set bank 0} {$bank < 9} {incr bank} {
+    set inst [dict get $srams $bank]
+    set box [$inst getBBox]
+    set pins_down [expr {[$inst getOrient] in {R0 MY}}]
+    if {$bank == 8} {
+        set x1 $spine_left
+        set x2 $spine_right
+    } else {
+        set x1 [expr {[$box xMin] / double($dbu)}]
+        set x2 [expr {[$box xMax] / double($dbu)}]
+    }
+    if {$pins_down} {
+        set y2 [expr {[snap_down [expr {[$box yMin] / double($dbu) - $halo_pin_edge}]] - $row_height}]
+        set y1 [expr {$y2 - $fence_height}]
+    } else {
+        set y1 [expr {[snap_up [expr {[$box yMax] / double($dbu) + $halo_pin_edge}]] + $row_height}]
+        set y2 [expr {$y1 + $fence_height}]
+    }
+    set fence($bank) [list $x1 $y1 $x2 $y2]
+}
+# Facing fences of a channel must not overlap
+foreach {upper lower} {0 2 1 3 4 6 5 7} {
+    if {[lindex $fence($lower) 3] > [lindex $fence($upper) 1] + 1e-6} {
+        error "floorplan: fences of banks $upper and $lower overlap"
+    }
+}
+set fenced 0
+for {set bank 0} {$bank < 9} {incr bank} {
+    lassign $fence($bank) x1 y1 x2 y2
+    set region [odb::dbRegion_create $block bank_$bank]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group($bank) [odb::dbGroup_create $region bank_$bank]
+    puts [format "floorplan: bank %d fence %.2f %.2f %.2f %.2f" $bank $x1 $y1 $x2 $y2]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp {^u_bank_([0-8])[./]} [$inst getName] -> bank]} {
+        $group($bank) addInst $inst
+        incr fenced
+    }
+}
+puts "floorplan: $fenced bank cells fenced"
 
 # Place the pins by edge
 source flow/pins.tcl

@@ -16,8 +16,8 @@ set band_top [expr {($band_top / double($dbu)) - $halo_other}]
 set band_bottom [expr {[$die yMin] / double($dbu) + $core_margin_y}]
 set die_top [expr {[$die yMax] / double($dbu)}]
 set bank8 [[dict get $srams 8] getBBox]
-set south_left [expr {[$bank8 xMin] / double($dbu)}]
-set south_right [expr {[$bank8 xMax] / double($dbu)}]
+set south_left [expr {[$die xMin] / double($dbu) + $core_margin_x + 100.0}]
+set south_right [expr {[$bank8 xMin] / double($dbu) - 20.0}]
 
 # Shot input on the west edge beside the intake
 set_io_pin_constraint -pin_names [get_ports shot_in_*] -region left:$band_bottom-$band_top
@@ -25,7 +25,7 @@ set_io_pin_constraint -pin_names [get_ports shot_in_*] -region left:$band_bottom
 # Shot output on the east edge beside the corrector
 set_io_pin_constraint -pin_names [get_ports shot_out_*] -region right:$band_bottom-$band_top
 
-# Register access, test, clocks and resets on the south edge under bank 8
+# Register access, test, clocks and resets on the south edge west of bank 8, which stands on the core's south edge
 set south_ports [get_ports {s_axi_* scan_* test_mode core_clk core_rst_n axi_aclk axi_aresetn}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_left-$south_right
 

@@ -69,6 +69,8 @@ set sdc_func constraints/func.sdc
 
 # Floorplan targets
 set target_utilisation 0.52
+# Each bank's fence is sized for the largest bank, with scan flops, at this density.
+set fence_density 0.55
 set die_aspect 1.5
 # Margins round the core are whole sites and rows, as the floorplan snaps the core to them.
 set core_margin_x 10.08

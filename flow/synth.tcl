@@ -13,8 +13,13 @@ foreach lib $memory_lib(slow) {
 # Read the design
 set files [design_files]
 puts "synth: [llength $files] source files from $design_json"
-read_slang -j $threads --top $design {*}$files
+read_slang -j $threads --keep-hierarchy --top $design {*}$files
 hierarchy -check -top $design
+
+# Keep each charge bank as a module of its own
+# Every gate of a bank then carries the bank's name, so that the floorplan can fence the bank along its SRAM.
+# Everything else is flattened into the top.
+setattr -mod -set keep_hierarchy 1 charge_bank*
 
 # Elaborate, flatten and map to generic gates
 # Assertions and prints serve simulation only, so they are dropped before mapping.
@@ -64,7 +69,9 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v
 
-# Record cell count and area
+# Record cell count and area over the flattened netlist
+setattr -mod -unset keep_hierarchy
+flatten
 tee -q -o $flow_dir/reports/synth_stat.txt stat -liberty $cell_lib(slow)
 package require json
 proc cell_figures {selection} {
