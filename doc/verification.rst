@@ -91,10 +91,10 @@ the issue edges of the shots that the reset flushed are unknown, and
 Mutants
 -------
 
-The sign-off mutant check (in CI) catches 29 of 30 mutants over all modules
-and 19 of 20 in control logic at commit "Drive the AXI4-Lite buses while idle
-and test decay products at the cut-off bit". Two mutants survive, and neither
-can be seen at any port:
+The sign-off mutant check (in CI) catches 28 of 30 mutants over all modules
+and 19 of 20 in control logic at the RTL freeze (commit "Hold the register
+request in the core domain"). Three mutants survive, and none can be seen at
+any port:
 
 .. list-table::
    :header-rows: 1
@@ -102,26 +102,48 @@ can be seen at any port:
    * - Mutant
      - Change
      - Why no test catches it
-   * - 25
+   * - 5
+     - the AXI4-Lite slave's request address follows the write address bus
+       in every state but the read address state
+     - The register file copies the request fields at the core edge that
+       sees the request toggle flip, which is the edge after the AXI4-Lite
+       edge that set both, and uses only its copy while the request is
+       pending. The mutant changes the address only at later AXI4-Lite edges,
+       after the copy. Before the copy was added this mutant was caught by the
+       values that the bench drives on every idle AXI4-Lite bus, and that
+       test stays.
+   * - 26
      - bit 1 of bank 3's product sum inverted before the final add
      - In the Booth tree bits 0 and 1 of the product each receive a single
        bit, so the carry word is zero there and the inversion changes only
        bit 1 of the product, which the shift by 15 drops without a carry.
        200,000 random products of a model of the tree showed no exception.
-   * - 98
+   * - 97
      - bank 7's sweep read enable stuck at 1
      - The capture register loads only after a read that a shot or the sweep
        asked for, and the next real read overwrites the SRAM output before
        any capture, so an extra read shows only at the SRAM's own pins.
 
-Two earlier survivors are now caught: mutant 5 (the AXI4-Lite slave taking the
-write address for a read) by new values on every idle AXI4-Lite bus, and
-mutant 24 (one carry of bank 1's decay multiplier) by a phase of the ``decay``
-run that tests products whose dropped 15 bits are 0x7FFE, 0x7FFF, 0x0000 or
-0x0001.
+Mutants 26 and 97 are the mutants 25 and 98 of the earlier draw: the copy of
+the request fields added signals to the draw and renumbered it. Two earlier
+survivors were caught by better tests: mutant 24 of the earlier draw (one
+carry of bank 1's decay multiplier) by a phase of the ``decay`` run that tests
+products whose dropped 15 bits are 0x7FFE, 0x7FFF, 0x0000 or 0x0001, and
+mutant 5 as described above until the copy made it invisible.
 
-Coverage of lines and branches has not been measured yet. It joins CI at RTL
-freeze.
+Coverage
+--------
+
+The sign-off coverage check (in CI) reaches 99.66% of lines (583 of 585) and
+99.28% of branches (274 of 276) over all twelve runs at the RTL freeze, with
+no exclusion. Not reached:
+
+- ``rtl/axi_lite_slave.sv``, the ``default`` item of the transaction state
+  machine (lines 153 and 154), which no reachable state code selects.
+- ``rtl/cec_reset_sync.sv``, the ``test_mode`` arm of the reset bypass, which
+  only scan mode selects; the scan shift simulation of the final netlist
+  runs with ``test_mode`` high.
+
 
 Project checks
 --------------

@@ -33,6 +33,18 @@ module cec_registers (
   input  logic [11:0]     tick
 );
 
+
+  // Request fields, held in this domain
+  // The AXI4-Lite side sets the fields and flips request_toggle at the same
+  // edge, and keeps them until the request is answered. They are copied here
+  // at the edge that sees the toggle flip, the same edge at which
+  // request_seen takes it, so every decode below starts from flops of this
+  // clock and the crossing is a single flop-to-flop step.
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [19:0] held_wdata;
+  logic [3:0]  held_wstrb;
+
   // Word addresses
   localparam logic [7:0] ADDRESS_CONTROL       = 8'h00;
   localparam logic [7:0] ADDRESS_STATUS        = 8'h01;
@@ -61,22 +73,22 @@ module cec_registers (
   logic       select_table;
   logic       listed;
 
-  assign coefficient = request_address[3:0];
-  assign select_control = request_address == ADDRESS_CONTROL;
-  assign select_status = request_address == ADDRESS_STATUS;
-  assign select_origin_x = request_address == ADDRESS_ORIGIN_X;
-  assign select_origin_y = request_address == ADDRESS_ORIGIN_Y;
-  assign select_grid_shift = request_address == ADDRESS_GRID_SHIFT;
-  assign select_tick_prescale = request_address == ADDRESS_TICK_PRESCALE;
-  assign select_expiry_index = request_address == ADDRESS_EXPIRY_INDEX;
-  assign select_tick = request_address == ADDRESS_TICK;
-  assign select_kernel_x = request_address[7:4] == PAGE_KERNEL_X && coefficient < 4'd9;
-  assign select_kernel_y = request_address[7:4] == PAGE_KERNEL_Y && coefficient < 4'd9;
-  assign select_table = request_address[7:6] == PAGE_TABLE;
-  assign listed = request_address[7:3] == 5'd0 || select_kernel_x || select_kernel_y || select_table;
+  assign coefficient = held_address[3:0];
+  assign select_control = held_address == ADDRESS_CONTROL;
+  assign select_status = held_address == ADDRESS_STATUS;
+  assign select_origin_x = held_address == ADDRESS_ORIGIN_X;
+  assign select_origin_y = held_address == ADDRESS_ORIGIN_Y;
+  assign select_grid_shift = held_address == ADDRESS_GRID_SHIFT;
+  assign select_tick_prescale = held_address == ADDRESS_TICK_PRESCALE;
+  assign select_expiry_index = held_address == ADDRESS_EXPIRY_INDEX;
+  assign select_tick = held_address == ADDRESS_TICK;
+  assign select_kernel_x = held_address[7:4] == PAGE_KERNEL_X && coefficient < 4'd9;
+  assign select_kernel_y = held_address[7:4] == PAGE_KERNEL_Y && coefficient < 4'd9;
+  assign select_table = held_address[7:6] == PAGE_TABLE;
+  assign listed = held_address[7:3] == 5'd0 || select_kernel_x || select_kernel_y || select_table;
 
   // Read value
-  assign table_read_index = request_address[5:0];
+  assign table_read_index = held_address[5:0];
 
   logic [31:0] read_value;
 
@@ -119,8 +131,8 @@ module cec_registers (
   logic [19:0] byte_mask;
   logic [19:0] write_value;
 
-  assign byte_mask = {{4{request_wstrb[2]}}, {8{request_wstrb[1]}}, {8{request_wstrb[0]}}};
-  assign write_value = (request_wdata[19:0] & byte_mask) | (read_value[19:0] & ~byte_mask);
+  assign byte_mask = {{4{held_wstrb[2]}}, {8{held_wstrb[1]}}, {8{held_wstrb[0]}}};
+  assign write_value = (held_wdata[19:0] & byte_mask) | (read_value[19:0] & ~byte_mask);
 
   // Request handshake
   logic request_seen;
@@ -132,22 +144,32 @@ module cec_registers (
   logic commit;
 
   assign pending = request_seen != acknowledge_toggle;
-  assign clear_requested = select_control && request_wstrb[0] && request_wdata[0];
-  assign pausing = request_write && (clear_requested || select_origin_x || select_origin_y || select_grid_shift
+  assign clear_requested = select_control && held_wstrb[0] && held_wdata[0];
+  assign pausing = held_write && (clear_requested || select_origin_x || select_origin_y || select_grid_shift
                                      || select_expiry_index || select_kernel_x || select_kernel_y || select_table);
   assign land = hold_request && drained && !clear_busy;
   assign respond = pending && (!pausing || land);
-  assign commit = respond && request_write;
+  assign commit = respond && held_write;
 
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       request_seen <= 1'b0;
+      held_write <= 1'b0;
+      held_address <= '0;
+      held_wdata <= '0;
+      held_wstrb <= '0;
       acknowledge_toggle <= 1'b0;
       acknowledge_rdata <= '0;
       acknowledge_error <= 1'b0;
       hold_request <= 1'b0;
     end else begin
       request_seen <= request_toggle;
+      if (request_toggle != request_seen) begin
+        held_write <= request_write;
+        held_address <= request_address;
+        held_wdata <= request_wdata[19:0];
+        held_wstrb <= request_wstrb;
+      end
       if (respond) begin
         acknowledge_toggle <= request_seen;
         acknowledge_rdata <= read_value;
@@ -168,11 +190,11 @@ module cec_registers (
   // use land and skip the pausing decode.
   logic landing_write;
 
-  assign landing_write = pending && land && request_write;
+  assign landing_write = pending && land && held_write;
   assign clear_start = commit && clear_requested;
-  assign table_write_enable = {2{landing_write && select_table}} & request_wstrb[1:0];
-  assign table_write_index = request_address[5:0];
-  assign table_write_data = request_wdata[15:0];
+  assign table_write_enable = {2{landing_write && select_table}} & held_wstrb[1:0];
+  assign table_write_index = held_address[5:0];
+  assign table_write_data = held_wdata[15:0];
 
   // Origin and prescaler, clock gated
   // Every clock gate is also open while rst_n is low. A reset that is low
@@ -256,14 +278,14 @@ module cec_registers (
 
       cec_clock_gate u_kernel_x_gate (
         .clk       (clk),
-        .enable    ((landing_write && select_kernel_x && coefficient == 4'(k) && request_wstrb[lane]) || !rst_n),
+        .enable    ((landing_write && select_kernel_x && coefficient == 4'(k) && held_wstrb[lane]) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (kernel_x_clk)
       );
 
       cec_clock_gate u_kernel_y_gate (
         .clk       (clk),
-        .enable    ((landing_write && select_kernel_y && coefficient == 4'(k) && request_wstrb[lane]) || !rst_n),
+        .enable    ((landing_write && select_kernel_y && coefficient == 4'(k) && held_wstrb[lane]) || !rst_n),
         .scan_en   (scan_en),
         .gated_clk (kernel_y_clk)
       );
@@ -272,7 +294,7 @@ module cec_registers (
         if (!rst_n) begin
           coefficient_x <= '0;
         end else begin
-          coefficient_x <= request_wdata[LOW +: WIDTH];
+          coefficient_x <= held_wdata[LOW +: WIDTH];
         end
       end
 
@@ -280,7 +302,7 @@ module cec_registers (
         if (!rst_n) begin
           coefficient_y <= '0;
         end else begin
-          coefficient_y <= request_wdata[LOW +: WIDTH];
+          coefficient_y <= held_wdata[LOW +: WIDTH];
         end
       end
 
