@@ -62,9 +62,12 @@ covers it. Testbench runs are named by their ``+test=`` argument.
    * - Five SRAM heights with halos did not fit the drawn 1.33 mm core and
        left about six rows per bank strip.
      - serious
-     - The core height comes from the SRAM stack with its channels, and each
-       bank's multiplier cluster sits at the spine end of its channel.
-     - first placement record in runs (density, congestion, picture)
+     - The core height comes from the SRAM stack with its channels. Each
+       channel holds two fences of 27 rows back to back, each sized for its
+       bank at 55% and as wide as the SRAM, and bank 8 stands on the south
+       core edge with its fence across the spine.
+     - floorplan check in CI; placement and global-route records in runs
+       ("Bank fences applied after global placement")
    * - Shots queued behind a burst broke the 14-cycle latency (the fifth of
        five back-to-back shots took 15 or 16 cycles).
      - serious

@@ -456,8 +456,8 @@ Floorplan
 The SRAMs stand in rows of two, one flush with the west core edge and one
 flush with the east, with a vertical spine between them. The east banks are
 mirrored, so every bank's stamp bits (SRAM bits 63:40) lie at the end of its
-pin edge nearest the spine. Bank 8 stands on the south core edge at the foot
-of the spine, with its pins up.
+pin edge nearest the spine. Bank 8 stands between the columns, flush with the
+north core edge like row 1, with its pins down into the head of the spine.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +466,11 @@ of the spine, with its pins up.
      - West
      - East
      - Pins
-   * - 1
+   * - 1 (north edge)
      - bank 0 (R0)
      - bank 1 (MY)
-     - down, into channel 1
+     - down, into channel 1; bank 8 (R0) between them, down into the
+       spine
    * - 2
      - bank 2 (MX)
      - bank 3 (R180)
@@ -485,17 +486,19 @@ of the spine, with its pins up.
    * - south band
      - intake, shot input pins
      - corrector, shot output pins
-     - bank 8 (MX) on the south core edge between the columns, pins up;
-       registers and AXI4-Lite west of it, with their pins on the south
-       edge west of bank 8
+     - registers and AXI4-Lite, with their pins on the south edge below
+       the spine
 
 A halo of 40 um is kept on every SRAM pin edge and 10 um on the other edges.
 Each bank's cells (capture, half select, write data, sweep, multiplier
 cluster and update) stand in a fence along its SRAM's pin edge, as wide as
 the SRAM and one row clear of its halo. The two fences of a channel stand back
-to back. Bank 8's fence lies across the spine above its pin halo. The spine
-holds the router, the decay table, the rotator and the predictor. No pin
-stands on the north edge, which abuts the DAC block.
+to back. Bank 8's fence lies across the head of the spine below its pin halo.
+The spine holds the router, the decay table, the rotator and the predictor,
+and it meets the south band along its whole width, so that the intake, the
+corrector and the registers reach it without passing an SRAM. No pin stands
+on the north edge, which abuts the DAC block, so the SRAMs along it block no
+route.
 
 The fences steer placement only. The global placer of the installed
 OpenROAD cannot place into fences beside fixed macros (it counts every SRAM
@@ -514,7 +517,7 @@ fixed height ``H0`` is four SRAM heights, their halos and two channels of
 two fences and three rows each. With the blocked area ``B`` and the cell area
 ``A``, the core height ``H`` solves ``1.5 H^2 + c H - (A / 0.52 + B) = 0``
 for a 3:2 die (``c`` accounts for the margins round the core), and the
-column leaves a south band of ``H - H0``, which must clear bank 8.
+column leaves a south band of ``H - H0``, which must be at least 120 um.
 
 .. list-table::
    :header-rows: 1
@@ -524,31 +527,31 @@ column leaves a south band of ``H - H0``, which must clear bank 8.
    * - SRAM
      - 784.48 x 191.34 um
    * - cell area with scan flip-flops
-     - 1,058,650 um2
+     - 1,062,475 um2
    * - SRAMs with halos
      - 1,712,182 um2
    * - column height H0
      - 1,386.28 um
    * - core
-     - 2,377.92 x 1,576.26 um
+     - 2,383.68 x 1,580.04 um
    * - die
-     - 2,398.41 x 1,598.94 um (3:2)
+     - 2,404.08 x 1,602.72 um (3:2)
    * - spine between halos
-     - 788.96 um
+     - 794.72 um
    * - bank fence
-     - 27 rows (102.06 um), 43,092 to 43,185 um2 of cells, 53.6 to 53.9%
+     - 27 rows (102.06 um), 43,092 to 43,185 um2 of cells, 53.2 to 53.9%
        full
    * - channels 1 and 2
      - 57 rows each between the halos
    * - south band under the columns
-     - 189.98 um
+     - 193.76 um
    * - cells outside the banks
-     - 670,143 um2, 51.0% of the core outside the fences
+     - 673,968 um2, 50.6% of the core outside the fences
    * - utilisation of the free core at the floorplan
-     - 52.0%
+     - 51.7%
 
-The figures come from the floorplan of the run recorded as "Bank fences
-applied after global placement".
+The figures come from the floorplan of the run recorded as "Bank 8 on the
+north edge", which is the outline frozen with the RTL.
 
 The power grid has Metal1 followpins, vertical TopMetal1 stripes joined to
 them by stacked vias, and horizontal Metal5 stripes over every SRAM that cross

@@ -64,9 +64,10 @@ if {$largest_bank < 1000.0} {
 # fence_rows rows high, sized for the largest bank at the fence density. From north to south a column
 # (west and east alike) is: row 1 (banks 0, 1, pins down), channel 1 (fences of banks 0 and 2, back to
 # back), row 2 (banks 2, 3, pins up), row 3 (banks 4, 5, pins down), channel 2 (fences of banks 4 and 6),
-# row 4 (banks 6, 7, pins up), then the south band. Bank 8 stands at the foot of the spine with its pins
-# up and its fence above them. The spine between the columns, the rest of the south band and the rows
-# beside the fences hold everything outside the banks.
+# row 4 (banks 6, 7, pins up), then the south band. Bank 8 stands at the head of the spine, flush with
+# the north core edge like row 1, with its pins down and its fence below them. The north edge takes no
+# pins, so the SRAMs along it block no route. The spine and the south band, which run the whole width
+# and meet along the spine, hold everything outside the banks.
 #
 # Every SRAM keeps 40 um clear on its pin edge and 10 um elsewhere. A channel is its two halos, the two
 # fences and three rows: one between each fence and its halo, so that no fence touches a blockage, and
@@ -77,7 +78,7 @@ if {$largest_bank < 1000.0} {
 #   utilisation   u  = A / (W H - B) = 0.52
 #
 # so H solves 1.5 H^2 + c H - (A / u + B) = 0. The column then leaves the south band S = H - H0, which
-# must clear bank 8 (S + 10 > h) so that bank 8 can stand beside the columns' foot.
+# carries the intake, the corrector, the registers and the AXI4-Lite logic beside their pins.
 set w $sram_width
 set h $sram_height
 set c [expr {3 * $core_margin_y - 2 * $core_margin_x}]
@@ -129,8 +130,8 @@ foreach line $lines {
     puts $handle $line
 }
 close $handle
-if {$south_height + $halo_other <= $h + $row_height} {
-    error "floorplan: the south band ([format %.1f $south_height] um) does not clear bank 8"
+if {$south_height < $min_south_height} {
+    error "floorplan: the south band ([format %.1f $south_height] um) is lower than $min_south_height um"
 }
 
 # Create die, core and rows
@@ -176,7 +177,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
     place_macro -macro_name [[dict get $srams $bank] getName] -location [list $x $y] -orientation $orient -exact
 }
 set x [expr {round(($core_left + $core_right - $w) / 2.0 / $site_width) * $site_width}]
-place_macro -macro_name [[dict get $srams 8] getName] -location [list $x $core_bottom] -orientation MX -exact
+set y [expr {round($row_bottom(1) * 200) / 200.0}]
+place_macro -macro_name [[dict get $srams 8] getName] -location [list $x $y] -orientation R0 -exact
 dict for {bank inst} $srams {
     $inst setPlacementStatus FIRM
 }

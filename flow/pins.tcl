@@ -5,7 +5,7 @@ set dbu [$block getDefUnits]
 set srams [find_srams]
 set die [$block getDieArea]
 
-# Find the south band and the span of bank 8
+# Find the south band and the spine
 set band_top [$die yMax]
 dict for {bank inst} $srams {
     if {$bank < 8} {
@@ -15,9 +15,10 @@ dict for {bank inst} $srams {
 set band_top [expr {($band_top / double($dbu)) - $halo_other}]
 set band_bottom [expr {[$die yMin] / double($dbu) + $core_margin_y}]
 set die_top [expr {[$die yMax] / double($dbu)}]
-set bank8 [[dict get $srams 8] getBBox]
-set south_left [expr {[$die xMin] / double($dbu) + $core_margin_x + 100.0}]
-set south_right [expr {[$bank8 xMin] / double($dbu) - 20.0}]
+set core [$block getCoreArea]
+set column_width [expr {[[[dict get $srams 0] getMaster] getWidth] / double($dbu) + $halo_other}]
+set south_left [expr {[$core xMin] / double($dbu) + $column_width}]
+set south_right [expr {[$core xMax] / double($dbu) - $column_width}]
 
 # Shot input on the west edge beside the intake
 set_io_pin_constraint -pin_names [get_ports shot_in_*] -region left:$band_bottom-$band_top
@@ -25,7 +26,7 @@ set_io_pin_constraint -pin_names [get_ports shot_in_*] -region left:$band_bottom
 # Shot output on the east edge beside the corrector
 set_io_pin_constraint -pin_names [get_ports shot_out_*] -region right:$band_bottom-$band_top
 
-# Register access, test, clocks and resets on the south edge west of bank 8, which stands on the core's south edge
+# Register access, test, clocks and resets on the south edge below the spine
 set south_ports [get_ports {s_axi_* scan_* test_mode core_clk core_rst_n axi_aclk axi_aresetn}]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_left-$south_right
 

@@ -71,6 +71,8 @@ set sdc_func constraints/func.sdc
 set target_utilisation 0.52
 # Each bank's fence is sized for the largest bank, with scan flops, at this density.
 set fence_density 0.55
+# The south band under the columns is kept at least this high (um).
+set min_south_height 120.0
 set die_aspect 1.5
 # Margins round the core are whole sites and rows, as the floorplan snaps the core to them.
 set core_margin_x 10.08

@@ -72,35 +72,39 @@ result "utilisation of the free core at the floorplan" [expr {abs($utilisation -
     [format "(%.1f%%, target %.0f%% +- 2)" $utilisation $target]
 
 # Check the SRAM rows, sides and orientations
-# Rows run from north: banks 0 and 1, 2 and 3, 4 and 5, 6 and 7, then bank 8 in the south band.
+# Rows run from north: banks 0 and 1, 2 and 3, 4 and 5, 6 and 7. Bank 8 stands between the columns,
+# flush with the north core edge like row 1, pins down (R0).
 # West banks take R0 (pins down) or MX (pins up), east banks are mirrored to MY or R180.
 set core [$placed getCoreArea]
 set srams [bank_srams $placed]
 result "nine SRAMs of banks 0 to 8" [expr {[lsort -integer [dict keys $srams]] eq {0 1 2 3 4 5 6 7 8}}] \
     "([dict size $srams] found)"
-set expected_orient {R0 MY MX R180 R0 MY MX R180 MX}
+set expected_orient {R0 MY MX R180 R0 MY MX R180 R0}
 set previous_top [$core yMax]
 dict for {bank inst} [lsort -stride 2 -integer -index 0 $srams] {
     set box [$inst getBBox]
     set orient [$inst getOrient]
     set ok [expr {$orient eq [lindex $expected_orient $bank]}]
-    if {$bank < 8 && $bank % 2 == 0} {
-        set ok [expr {$ok && [$box xMin] == [$core xMin]}]
-        set side west
-    } elseif {$bank < 8} {
-        set ok [expr {$ok && [$box xMax] == [$core xMax]}]
-        set side east
+    if {$bank == 8} {
+        set west_right [[[dict get $srams 0] getBBox] xMax]
+        set east_left [[[dict get $srams 1] getBBox] xMin]
+        set ok [expr {$ok && [$box yMax] == [$core yMax] && [$box xMin] > $west_right && [$box xMax] < $east_left}]
+        set side "centre, north edge"
     } else {
-        set side centre
-    }
-    if {$bank % 2 == 0 || $bank == 8} {
-        set ok [expr {$ok && [$box yMax] <= $previous_top}]
-        set row_top [$box yMin]
-    } else {
-        set ok [expr {$ok && [$box yMin] == [[[dict get $srams [expr {$bank - 1}]] getBBox] yMin]}]
-    }
-    if {$bank % 2 == 1 || $bank == 8} {
-        set previous_top $row_top
+        if {$bank % 2 == 0} {
+            set ok [expr {$ok && [$box xMin] == [$core xMin]}]
+            set side west
+        } else {
+            set ok [expr {$ok && [$box xMax] == [$core xMax]}]
+            set side east
+        }
+        if {$bank % 2 == 0} {
+            set ok [expr {$ok && [$box yMax] <= $previous_top}]
+            set row_top [$box yMin]
+        } else {
+            set ok [expr {$ok && [$box yMin] == [[[dict get $srams [expr {$bank - 1}]] getBBox] yMin]}]
+            set previous_top $row_top
+        }
     }
     set ok [expr {$ok && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
     result "bank $bank SRAM place and orientation" $ok "($side, $orient, [$inst getPlacementStatus])"
