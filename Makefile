@@ -16,14 +16,15 @@ SETUP := flow/setup.tcl
 
 # Run a stage when the content of its inputs changes
 # $(1) stage, $(2) input files, $(3) output, $(4) command. The stamp holds a
-# SHA-256 of every input's content and of the tool versions, and each stage
-# takes the stamp of the stage before it as an input.
+# SHA-256 of every input's content (not its name, so that a build folder may
+# move) and of the tool versions, and each stage takes the stamp of the stage
+# before it as an input.
 define stage
 	@mkdir -p $(STAMPS) $(FLOW_DIR)/reports
 	@for input in $(2); do \
 	    [[ -f $$input ]] || { echo "$(1): input $$input is missing" >&2; exit 1; }; \
 	done
-	@hash=$$( { sha256sum $(2); yosys -V; openroad -version; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { for input in $(2); do sha256sum < $$input; done; yosys -V; openroad -version; } | sha256sum | cut -c1-64 ); \
 	if [[ -f $(3) && -f $(STAMPS)/$(1).sha256 && "$$(cat $(STAMPS)/$(1).sha256)" == "$$hash" ]]; then \
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
