@@ -15,6 +15,11 @@ RM_IHPSG13_1P_512x64_c2_bm_bist single-port SRAMs. It is one flat level. The
 ports and registers are listed in the interface description. This document
 gives the rules that the RTL, the reference model and the testbench share.
 
+The RTL is frozen at commit "Hold the register request in the core domain",
+with the die of 2,404.08 x 1,602.72 um given under Floorplan. A later RTL
+change needs a reason from a timing or sign-off report, a review finding or a
+failing test, named in its commit.
+
 Clocks, resets and modes
 ------------------------
 

@@ -94,8 +94,6 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_cong
 
 # Route the changed nets and repair their antennas
 set route_options [list \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -or_seed 42 \
     -output_drc $flow_dir/reports/eco_drc.rpt \
     -verbose 1]

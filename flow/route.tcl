@@ -10,11 +10,8 @@ read_guides $flow_dir/8_groute.guide
 # Route
 # The seed is fixed so that a rerun on the same database gives the same wires.
 set route_options [list \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -or_seed 42 \
     -output_drc $flow_dir/reports/route_drc.rpt \
-    -output_maze $flow_dir/reports/route_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1]
 file delete $flow_dir/reports/route_drc.rpt

@@ -82,3 +82,21 @@ named in the first column.
      -
      - not routed
      -
+   * - 08-bank-fences-after-placement
+     - Fence each bank along its SRAM and move bank 8 to the south core edge
+     - clock tree, global route (not converged)
+     - -0.444
+     - -6.9
+     - +0.080
+     - 1,673 after 5 iterations
+     - not routed
+     -
+   * - 09-bank-8-north
+     - Stand bank 8 at the north edge of the spine
+     - global route (converged)
+     - -0.508
+     - -1.8
+     - +0.081 (slow), -0.004 (fast)
+     - 0
+     - see the record
+     -

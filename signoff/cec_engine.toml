@@ -3,6 +3,8 @@
 include = "signoff/cec_engine.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_aclk"]]
+# About 90,000 cells and nine SRAMs: each tool gets four times its default time-out
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"

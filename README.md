@@ -10,29 +10,43 @@ Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 
 ![Placed layout](runs/place.png)
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement and the clock tree run and are checked in CI;
-global routing does not converge yet, because the placer splits banks across
-the SRAM rows (`runs/04`), so no routed database, GDS, hand-off view or whole
-sign-off run exists. The open items are listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at commit "Hold the
+register request in the core domain" (see below). With each bank fenced along
+its SRAM and bank 8 on the north edge, global routing converges with no
+overflow (`runs/09`); the detailed route of that run had not finished when
+this page was written, so no routed database, GDS or whole sign-off run is on
+record yet. `make signoff` runs every stage to the views, the project's own
+checks and the whole sign-off run in both modes. Every open item is listed in
+`signoff/pending`. Function, coverage and mutants, the flow through placement
+and the early constraint checks run in CI.
+
+## RTL freeze
+
+The RTL is frozen at commit "Hold the register request in the core domain"
+(`rtl/` unchanged since). The frozen die is 2404.08 x 1602.72 um (3:2), derived
+from 52% of the free core at the floorplan. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload`, sign-off bench check at commit "Drive the AXI4-Lite buses while idle and test decay products at the cut-off bit" |
+| Shot interval, sustained | 2.0 cycles | 2.000 cycles | testbench `workload`, sign-off bench check at commit "Hold the register request in the core domain" |
 | Latency, shot in to shot out | at most 14 cycles | 12 cycles | same run |
 | Bit-exact to the reference model | every record | every record of 12 runs | same check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; why the two survivors change no port is in `doc/verification.rst` | sign-off mutant check at commit "Drive the AXI4-Lite buses while idle and test decay products at the cut-off bit" |
-| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.335 ns placed, -0.418 ns after the clock tree | `runs/05`, `runs/06` |
-| Hold at fast | WNS >= 0 | +0.080 ns after the clock tree | `runs/06` |
-| Shot input paths | 2.785 ns | slack +0.121 ns placed | `runs/05` |
-| Starting utilisation | 52% of the free core | 51.9% | `runs/05` floorplan |
-| Die | 3:2 rectangle | 2404.08 x 1602.72 um | `runs/05` floorplan |
-| SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 | `make check-floorplan` in CI |
-| Scan | eight balanced chains | 8 chains of 868 to 869 flops; shift simulation passes | `runs/06` |
-| Routing, DRC, LVS, antennas | clean | not reached: global routing overflows | `runs/04`, `runs/06` |
-| Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.28% of branches, no exclusion | sign-off coverage check, same commit (in CI) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; why the three survivors change no port is in `doc/verification.rst` | sign-off mutant check, same commit (in CI) |
+| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.074 ns placed, -0.191 ns after the clock tree, -0.508 ns after global-route repair (estimated parasitics) | `runs/09` |
+| Hold at fast | WNS >= 0 | +0.080 ns after the clock tree, -0.004 ns after global-route repair | `runs/09` |
+| Shot input paths | 2.785 ns | slack +0.337 ns placed | `runs/09` |
+| Starting utilisation | 52% of the free core | 51.7% (floorplan), 51.5% (floorplan check) | `runs/09` |
+| Die | 3:2 rectangle | 2404.08 x 1602.72 um | `runs/09` floorplan |
+| SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 | `make check-floorplan` in CI; `make memories` on the GDS |
+| Scan | eight balanced chains | 8 chains of 875 flops; shift simulation passes on the global-routed netlist | `runs/09` |
+| Global routing | no overflow | 0 overflowed gcell edges | `runs/09` |
+| Detailed routing, DRC, LVS, antennas | clean | not finished at this commit | `runs/09` |
+| Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database yet |
 
 Runs are recorded in `runs/`, which holds the table of runs and a short record
 of each run that decided something.
@@ -47,7 +61,7 @@ of each run that decided something.
 | `tests/` | testbench runner, scan and four-state test benches, `cases/` for generated stimulus |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules of the back end |
-| `scripts/` | the project's own checks (floorplan targets, scan shift, four-state reset, layout figures) |
+| `scripts/` | the project's own checks (floorplan targets, scan shift, four-state reset, memory shapes, layout figures) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and the layout picture |
 
