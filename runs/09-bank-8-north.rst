@@ -85,9 +85,12 @@ Detailed route
 ``flow/route.tcl`` on 8 threads. Violations after each optimisation
 iteration (most of them Metal2 shorts and spacing in the first three)::
 
-    0: 57274   1: 34220   2: 32849   3: 6573   4: 3035   5: 1880   6: 1269   7: 1055
+    0: 57274   1: 34220   2: 32849   3: 6573   4: 3035   5: 1880   6: 1269
+    7: 1055    8: 897     9: 855    10: 721   11: 693   12: 562
 
-Iterations 0 to 2 took 14 to 20 minutes each and the later ones 6 to 10. The
-route was still running when this record was committed; the rest of the run
-(antenna rounds, fill, final database, GDS and the whole sign-off run) is
-recorded in "First routed layout and whole sign-off run".
+Iterations 0 to 2 took 14 to 20 minutes each and the later ones 6 to 10, each
+removing 10 to 20% of what was left. The route was stopped during iteration 13
+for lack of session time, before it wrote a database, so no routed database,
+antenna round, GDS or whole sign-off run came from it. Next: cap the router's
+iterations so that a database is written, or cut its work first (move wire off
+Metal2 with a global route that converges, lower the fence and spine density).
