@@ -7,10 +7,18 @@ file mkdir $flow_dir/reports
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 read_guides $flow_dir/8_groute.guide
 
+# Iterations and antenna rounds
+# The router stops after route_end_iter optimisation iterations, so that the stage always writes a
+# database: on the frozen floorplan it fell from 57,274 violations to 562 in 13 iterations of 6 to 20
+# minutes each and had not converged. What it leaves is judged by the sign-off run and mended by ECO.
+set route_end_iter 8
+set antenna_rounds 1
+
 # Route
 # The seed is fixed so that a rerun on the same database gives the same wires.
 set route_options [list \
     -or_seed 42 \
+    -droute_end_iter $route_end_iter \
     -output_drc $flow_dir/reports/route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1]
@@ -18,8 +26,8 @@ file delete $flow_dir/reports/route_drc.rpt
 detailed_route {*}$route_options
 
 # Repair antennas left after routing, then route again
-# Each round puts diodes on the nets still in violation and reroutes around them, three rounds at most.
-for {set round 1} {$round <= 3} {incr round} {
+# Each round puts diodes on the nets still in violation and reroutes around them.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas -report_file $flow_dir/reports/route_antennas_$round.rpt]
     puts "route: antenna round $round, $violations nets in violation"
     if {$violations == 0} {
