@@ -93,4 +93,4 @@ memories-fails: gds
 	@echo "memories-fails: the check failed on the netlist with a 1024x32 SRAM, as it should"
 
 measure: final
-	$(OPENROAD) scripts/measure_layout.tcl 2>&1 | tee $(FLOW_DIR)/reports/measure.txt
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/measure_layout.tcl 2>&1 | tee $(FLOW_DIR)/reports/measure.txt

@@ -114,3 +114,9 @@ foreach row $rows {
     puts [format "%-10s  %-6s  %9d  %14.3f  %14.3f  %14.3f  %10.3f" {*}$row]
 }
 puts $rule
+
+# Draw the layout
+# The picture is drawn off screen, so it needs no display.
+set picture [file rootname $odb].png
+save_image -resolution 2.0 $picture
+puts "measure: wrote $picture"
