@@ -10,12 +10,15 @@ file mkdir $flow_dir/reports
 unset_case_analysis [get_ports scan_en]
 
 # Set the routing layers and their capacity
-# Metal2 and Metal3 keep 70% and 75% of their tracks for pin access and the
-# detailed router. Reserving two thirds of Metal2 left the spine overflowing,
-# because the block has only four signal layers above the rails.
+# Metal2 and Metal3 keep 55% and 65% of their tracks for pin access and the detailed router, which
+# moves about a tenth of their wire up to Metal4 and Metal5. On the frozen floorplan, with 70% and
+# 75% kept, Metal2 spacing and shorts made 35,135 of the detailed router's 57,274 violations after
+# its first iteration, and 897 were left after nine; with 55% and 65% global routing still converges
+# (12 extra iterations) and the router left 45,537 and then 636 (runs/10). Keeping 35% of Metal2 and
+# half of Metal3 had not converged after 22 extra iterations (runs/09).
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 

@@ -9,8 +9,8 @@ read_guides $flow_dir/8_groute.guide
 
 # Iterations and antenna rounds
 # The router stops after route_end_iter optimisation iterations, so that the stage always writes a
-# database: on the frozen floorplan it fell from 57,274 violations to 562 in 13 iterations of 6 to 20
-# minutes each and had not converged. What it leaves is judged by the sign-off run and mended by ECO.
+# database: on the frozen floorplan it fell from 57,274 violations to 562 in 13 iterations, the first
+# four of 23 to 37 minutes each on eight threads, and had not converged (runs/09, runs/10). What it leaves is judged by the sign-off run and mended by ECO.
 set route_end_iter 8
 set antenna_rounds 1
 

@@ -100,3 +100,12 @@ named in the first column.
      - 0
      - see the record
      -
+   * - 10-capped-detailed-route
+     - Cap the detailed router at eight iterations and one antenna round
+     - detailed route, 9 iterations and part of an antenna round (stopped)
+     - -0.508 (global route)
+     - -1.8
+     - +0.081 (slow), -0.004 (fast)
+     - 0
+     - 897 router violations after 9 iterations; 636 with Metal2 at 0.45 (scratch)
+     -

@@ -13,10 +13,13 @@ Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 The block is **not signed off**. The RTL is frozen at commit "Hold the
 register request in the core domain" (see below). With each bank fenced along
 its SRAM and bank 8 on the north edge, global routing converges with no
-overflow (`runs/09`); the detailed route of that run fell to 562 violations
-after 13 iterations and was stopped before it wrote a database, so no routed database, GDS or whole sign-off run is on
-record yet. `make signoff` runs every stage to the views, the project's own
-checks and the whole sign-off run in both modes. Every open item is listed in
+overflow (`runs/09`). The detailed route, capped at nine iterations, leaves 897
+violations and then 74 nets with antenna violations; with less of Metal2
+reserved at global route (now the flow's setting) it left 636 and 35
+(`runs/10`). The route stage takes over three hours, and no run has yet
+reached a routed database, GDS or whole sign-off run within a session.
+`make signoff` runs every stage to the views, the project's own checks and the
+whole sign-off run in both modes. Every open item is listed in
 `signoff/pending`. Function, coverage and mutants, the flow through placement
 and the early constraint checks run in CI.
 
@@ -45,7 +48,7 @@ commit.
 | SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 | `make check-floorplan` in CI; `make memories` on the GDS |
 | Scan | eight balanced chains | 8 chains of 875 flops; shift simulation passes on the global-routed netlist | `runs/09` |
 | Global routing | no overflow | 0 overflowed gcell edges | `runs/09` |
-| Detailed routing, DRC, LVS, antennas | clean | 562 router violations after 13 iterations; stopped, no database | `runs/09` |
+| Detailed routing, DRC, LVS, antennas | clean | 897 router violations after 9 iterations and 74 antenna nets (flow); 636 and 35 with Metal2 at 0.45 (scratch); no database written yet | `runs/10` |
 | Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database yet |
 
 Runs are recorded in `runs/`, which holds the table of runs and a short record
