@@ -36,8 +36,8 @@ after iteration 7, 936 of 1,055. ``check_antennas`` then found 74 nets in
 violation; the antenna round put diodes on them and ran the router again on
 the routed database (iteration 0 in about 5 minutes, then falling)::
 
-    antenna round iteration    0      1      2      3      4
-    violations                 6140   2548   2355   1777   1727
+    antenna round iteration    0      1      2      3      4      5
+    violations                 6140   2548   2355   1777   1727   1665
 
 The stage was still in that round's later iterations when the session's
 time ran out, so again no routed database, GDS or whole sign-off run came
