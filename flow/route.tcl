@@ -11,8 +11,11 @@ read_guides $flow_dir/8_groute.guide
 # The router stops after route_end_iter optimisation iterations, so that the stage always writes a
 # database: on the frozen floorplan it fell from 57,274 violations to 562 in 13 iterations, the first
 # four of 23 to 37 minutes each on eight threads, and had not converged (runs/09, runs/10). What it leaves is judged by the sign-off run and mended by ECO.
+# No antenna round runs after it: the one measured (runs/10) took the router from 897 violations
+# back to 6,140 and was still at 1,665 after six more iterations and about an hour, so it cost more
+# wiring errors than the 74 antenna nets it was mending. Diodes are placed at global route instead.
 set route_end_iter 8
-set antenna_rounds 1
+set antenna_rounds 0
 
 # Route
 # The seed is fixed so that a rerun on the same database gives the same wires.
