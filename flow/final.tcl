@@ -29,16 +29,15 @@ puts $handle [join [list $tech_lef $cell_lef $sram_dir/lef/$sram_master.lef] \n]
 close $handle
 
 # Extract parasitics for each corner
-# The kit's extraction rules come in minimum, nominal and maximum sets. The slow corner takes the
-# maximum and the fast corner the minimum.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-array set rules [list \
-    slow $rules_dir/ihp-sg13g2.max.magic.rules \
-    typical $rules_dir/ihp-sg13g2.nom.magic.rules \
-    fast $rules_dir/ihp-sg13g2.min.magic.rules]
+# Every corner's SPEF comes from the kit's OpenRCX pattern rules, the set that the sign-off run
+# extracts with, so that the corners differ by their Liberty views. The kit's separate minimum,
+# nominal and maximum sets read about four times the capacitance on the same wires (0.849 pF against
+# 0.231 pF on one 390 um net of a trial route), and timed that route at -15.5 ns where the pattern
+# rules gave -1.2 ns (runs/11). Via resistances come from the technology LEF.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 pattern
+extract_parasitics -ext_model_file $rules
 foreach corner {slow typical fast} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules($corner)
     write_spef $flow_dir/final_$corner.spef
     puts "final: wrote $flow_dir/final_$corner.spef"
 }
