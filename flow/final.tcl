@@ -29,17 +29,20 @@ puts $handle [join [list $tech_lef $cell_lef $sram_dir/lef/$sram_master.lef] \n]
 close $handle
 
 # Extract parasitics for each corner
-# Every corner's SPEF comes from the kit's OpenRCX pattern rules, the set that the sign-off run
-# extracts with, so that the corners differ by their Liberty views. The kit's separate minimum,
-# nominal and maximum sets read about four times the capacitance on the same wires (0.849 pF against
-# 0.231 pF on one 390 um net of a trial route), and timed that route at -15.5 ns where the pattern
-# rules gave -1.2 ns (runs/11). Via resistances come from the technology LEF.
+# Every corner's SPEF comes from the kit's OpenRCX pattern rules, the nominal set that the sign-off
+# run extracts with; the slow corner takes its capacitance times 1.12 and the fast one times 0.88,
+# as the sign-off run does. The kit's separate minimum, nominal and maximum sets read about four
+# times the capacitance on the same wires (0.849 pF against 0.231 pF on one 390 um net of a trial
+# route), and timed that route at -15.5 ns where the pattern rules gave -1.2 ns (runs/11). Via
+# resistances come from the technology LEF. adjust_rc scales the extracted values, not the last
+# adjusted ones (0.231 pF became 0.259 and then 0.182 pF on that net).
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 pattern
 extract_parasitics -ext_model_file $rules
-foreach corner {slow typical fast} {
+foreach {corner factor} {typical 1.0 slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $flow_dir/final_$corner.spef
-    puts "final: wrote $flow_dir/final_$corner.spef"
+    puts "final: wrote $flow_dir/final_$corner.spef (capacitance times $factor)"
 }
 
 # Report functional timing on the extracted parasitics
