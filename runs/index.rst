@@ -109,3 +109,12 @@ named in the first column.
      - 0
      - 897 router violations after 9 iterations; 636 with Metal2 at 0.45 (scratch)
      -
+   * - 11-post-route-chain-trial
+     - Run no antenna round after the capped detailed route
+     - final, GDS, views and a whole sign-off run on a one-iteration trial route (scratch)
+     - -15.456 (old extraction rules), -1.959 (sign-off run)
+     -
+     -
+     -
+     - 45,537 router violations after iteration 0 (trial only)
+     - 1,327,295 (89,552 cells)
