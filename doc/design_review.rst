@@ -64,10 +64,11 @@ covers it. Testbench runs are named by their ``+test=`` argument.
      - serious
      - The core height comes from the SRAM stack with its channels. Each
        channel holds two fences of 27 rows back to back, each sized for its
-       bank at 55% and as wide as the SRAM, and bank 8 stands on the south
-       core edge with its fence across the spine.
+       bank at 55% and as wide as the SRAM, and bank 8 stands on the north
+       core edge at the head of the spine with its fence across the spine.
      - floorplan check in CI; placement and global-route records in runs
-       ("Bank fences applied after global placement")
+       ("Bank fences applied after global placement", "Bank 8 on the north
+       edge"); routed layout in runs ("First routed layout and whole sign-off run")
    * - Shots queued behind a burst broke the 14-cycle latency (the fifth of
        five back-to-back shots took 15 or 16 cycles).
      - serious

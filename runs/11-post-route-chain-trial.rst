@@ -39,6 +39,15 @@ The final stage and the ECO now extract once with the pattern rules and
 write each corner's SPEF with ``adjust_rc`` (times 1.0, 1.12 and 0.88).
 ``adjust_rc`` scales the extracted values, not the last adjusted ones: on the
 net above, 0.2311 pF became 0.2589 pF at 1.12 and then 0.1816 pF at 0.88.
+Run again with the new extraction (commit "Scale the final and ECO
+parasitics for the slow and fast corners as sign-off does", four threads,
+2.9 minutes), the final stage's own report equals the sign-off run's slack
+to the picosecond::
+
+    final: extracted      slow setup WNS   -1.959  TNS   -240.032  hold WNS   -0.118
+    final: extracted      fast setup WNS    1.662  TNS      0.000  hold WNS   -0.097
+
+    sign-off, func:  setup slow -1.959376, hold slow -0.117959, hold fast -0.097402
 
 The other stages and checks
 ---------------------------
