@@ -118,3 +118,12 @@ named in the first column.
      -
      - 45,537 router violations after iteration 0 (trial only)
      - 1,327,295 (89,552 cells)
+   * - 12-first-routed-signoff
+     - Scale the final and ECO parasitics for the slow and fast corners as sign-off does
+     - detailed route (9 iterations), final, GDS, views, whole sign-off run
+     - -1.795 (routed, extracted)
+     - -228.966
+     - -0.086 (slow), -0.065 (fast)
+     - 0
+     - 636 router markers; sign-off 426 markers and 83 shorts; DRC 128
+     - 1,327,295 (89,552 cells)

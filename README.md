@@ -8,18 +8,22 @@ charge to the centre cell, and shifts the shot's X and Y by the offsets of two
 programmable kernels. It takes one shot every two cycles at 115 MHz (57.5
 Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit "Hold the
-register request in the core domain" (see below). With each bank fenced along
-its SRAM and bank 8 on the north edge, global routing converges with no
-overflow (`runs/09`). The detailed route, capped at nine iterations, leaves 897
-violations and then 74 nets with antenna violations; with less of Metal2
-reserved at global route (now the flow's setting) it left 636 and 35
-(`runs/10`). The route stage takes over three hours, and no run has yet
-reached a routed database, GDS or whole sign-off run within a session.
-`make signoff` runs every stage to the views, the project's own checks and the
-whole sign-off run in both modes. Every open item is listed in
+register request in the core domain" (see below). The flow now runs from a
+clean checkout to a routed database, GDS and hand-off views, and the first
+whole sign-off run on them (`runs/12`, figures in `runs/signoff.csv`) fails:
+the detailed route, capped at nine iterations, leaves 636 router markers and
+35 antenna nets; setup misses by 1.795 ns at the slow corner and hold by up
+to 0.086 ns; 4,396 pins break the slew limit at the slow corner, the worst
+on the `test_mode` net, and the kit's DRC deck finds 128 markers. The known causes are the flow's layer RC, about 40%
+light against the sign-off extraction on the worst nets at the slow corner,
+and the `test_mode` net, which case analysis keeps from repair (`runs/12`).
+Function, coverage, mutants, gate-level simulation, equivalence, structure,
+crossings, power, IR drop and the constraint checks pass on the routed
+layout. `make signoff` runs every stage to the views, the project's own
+checks and the whole sign-off run in both modes. Every open item is listed in
 `signoff/pending`. Function, coverage and mutants, the flow through placement
 and the early constraint checks run in CI.
 
@@ -40,16 +44,21 @@ commit.
 | Bit-exact to the reference model | every record | every record of 12 runs | same check |
 | Coverage | 90% of lines and branches | 99.66% of lines, 99.28% of branches, no exclusion | sign-off coverage check, same commit (in CI) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; why the three survivors change no port is in `doc/verification.rst` | sign-off mutant check, same commit (in CI) |
-| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.074 ns placed, -0.191 ns after the clock tree, -0.508 ns after global-route repair (estimated parasitics) | `runs/09` |
-| Hold at fast | WNS >= 0 | +0.080 ns after the clock tree, -0.004 ns after global-route repair | `runs/09` |
+| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.431 ns after global-route repair (estimated parasitics); -1.795 ns routed, 308 of 15,497 endpoints (sign-off run) | `runs/12` |
+| Hold, every corner | WNS >= 0 | -0.086 ns slow, -0.031 ns typical, -0.065 ns fast routed; removal in shift mode -0.040 ns fast (sign-off run) | `runs/12` |
 | Shot input paths | 2.785 ns | slack +0.337 ns placed | `runs/09` |
-| Starting utilisation | 52% of the free core | 51.7% (floorplan), 51.5% (floorplan check) | `runs/09` |
+| Slew and capacitance | Liberty and SDC limits | 4,396 pins over the 0.75 ns slew limit at slow, 20 at fast; worst 6.3 ns on the `test_mode` net (sign-off run) | `runs/12` |
+| Clock skew and insertion, core_clk | measured (no numeric target) | 0.818 ns skew, 3.524 ns insertion at slow; 0.436 and 1.496 ns at fast (extracted, `make measure`) | `runs/12` |
+| Starting utilisation | 52% of the free core | 51.7% (floorplan), 51.5% (floorplan check); 64.3% routed | `runs/09`, `runs/12` |
 | Die | 3:2 rectangle | 2404.08 x 1602.72 um | `runs/09` floorplan |
-| SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 | `make check-floorplan` in CI; `make memories` on the GDS |
-| Scan | eight balanced chains | 8 chains of 875 flops; shift simulation passes on the global-routed netlist | `runs/09` |
-| Global routing | no overflow | 0 overflowed gcell edges | `runs/09` |
-| Detailed routing, DRC, LVS, antennas | clean | 897 router violations after 9 iterations and 74 antenna nets (flow); 636 and 35 with Metal2 at 0.45 (scratch); no database written yet | `runs/10` |
-| Static IR drop | 1.5% per rail (block share of 3%) | not measured | no routed database yet |
+| SRAMs | nine 512x64, none 1024x32 | nine RM_IHPSG13_1P_512x64_c2_bm_bist, nothing names 1024x32 in the final netlist, LEF list or GDS | `make check-floorplan` in CI; `make memories` on the GDS (`runs/12`) |
+| Scan | eight balanced chains | 8 chains of 875 flops; shift simulation passes on the final netlist | `runs/12` |
+| Global routing | no overflow | 0 overflowed gcell edges | `runs/12` |
+| Detailed routing | clean | 636 router markers after 9 iterations; sign-off: 426 rule markers (400 in the spine) and 83 shorts | `runs/12` |
+| Antennas | clean | 35 nets (sign-off run) | `runs/12` |
+| DRC, LVS | clean | DRC: 128 markers (Metal2 and Metal3 spacing, Metal2 width); LVS: 35 shorts | `runs/12` |
+| Static IR drop | 1.5% per rail (block share of 3%) | 0.216% (2.59 mV), static, at the workload's power (sign-off run) | `runs/12` |
+| Power | reported | 97.44 mW on the bench workload, 39.74 mW of it in the SRAMs, 25.87 mW in the clock (sign-off run) | `runs/12` |
 
 Runs are recorded in `runs/`, which holds the table of runs and a short record
 of each run that decided something.
@@ -84,7 +93,8 @@ Debian's packages (`.ci/run` installs them).
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/flow/` |
 | `make ci-flow` | the flow through placement with its constraint, macro and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make groute`, `make route`, `make views` | the later stages |
+| `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views` | the later stages, to the hand-off views in `build/flow/views/` |
+| `make eco` | a timing and antenna ECO on the final database (not yet run on a routed database) |
 | `make signoff` | every stage to the hand-off views, the own checks, then `signoff run` |
 | `bash .ci/run` | the continuous-integration run |
 
