@@ -6,7 +6,10 @@ sign-off does" (flow) on the frozen RTL: ``make route`` from the clock-tree
 database of the build folder, then ``make final gds views memories
 memories-fails scan-sim scan-sim-fails xprop xprop-fails measure`` and
 ``signoff run signoff/cec_engine.toml --record -j 8``. Every stage on eight
-threads.
+threads. The build folder already held synthesis through the clock
+tree, made by make from the same scripts and RTL, and make reran global
+route because its script had changed. Nobody has yet run a single
+``make signoff`` from a clean checkout (about 5.5 hours).
 
 Global route
 ------------
