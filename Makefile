@@ -110,7 +110,7 @@ include flow/backend.mk
 # Whole sign-off from a clean checkout: every stage to the views, the
 # project's own checks of the final netlist, then the sign-off command
 signoff: views scan-sim scan-sim-fails xprop xprop-fails memories memories-fails measure
-	signoff run signoff/cec_engine.toml
+	signoff run signoff/cec_engine.toml -j 8 --record
 
 # Simulation
 
