@@ -12,7 +12,7 @@ YOSYS := yosys -c
 STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
-SETUP := flow/setup.tcl
+SETUP := flow/setup.tcl flow/layer_rc.tcl
 
 # Run a stage when the content of its inputs changes
 # $(1) stage, $(2) input files, $(3) output, $(4) command. The stamp holds a

@@ -5,7 +5,7 @@ BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: stitch cts groute route final gds views eco scan-sim scan-sim-fails xprop xprop-fails measure \
+.PHONY: stitch cts groute route final gds views eco scan-sim scan-sim-fails xprop xprop-fails measure layer-rc \
         memories memories-fails
 
 # Scan chains on the legal placement
@@ -91,6 +91,16 @@ memories-fails: gds
 	    exit 1; \
 	fi
 	@echo "memories-fails: the check failed on the netlist with a 1024x32 SRAM, as it should"
+
+# Refit the flow's layer RC to the extraction of the routed layout; this rewrites flow/layer_rc.tcl,
+# which every stage from placement reads, so it is run by hand and its result committed
+layer-rc: final
+	mkdir -p $(FLOW_DIR)/reports
+	RC_ODB=$(FLOW_DIR)/final.odb RC_SPEF=$(FLOW_DIR)/final_typical.spef RC_CSV=$(FLOW_DIR)/reports/net_rc.csv \
+	    $(OPENROAD) scripts/rc_correlation.tcl
+	python3 scripts/fit_layer_rc.py $(FLOW_DIR)/reports/net_rc.csv \
+	    --platform $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --tcl flow/layer_rc.tcl \
+	    --source "the routed layout of commit $$(git rev-parse --short HEAD)"
 
 measure: final
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/measure_layout.tcl 2>&1 | tee $(FLOW_DIR)/reports/measure.txt

@@ -11,7 +11,7 @@ if {[info exists ::env(SDC_OVERRIDE)]} {
     set sdc $::env(SDC_OVERRIDE)
 }
 read_sdc $sdc
-source $platform/setRC.tcl
+set_parasitic_rc
 estimate_parasitics -placement
 
 # Fail on unclocked registers, missing output delays, loops and unconstrained endpoints

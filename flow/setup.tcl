@@ -1,7 +1,12 @@
 # Flow setup
 
 set design cec_engine
+# Every run pins its thread count, so that it repeats exactly. FLOW_THREADS sets another count for a
+# trial run beside a full one; the flow's own runs use eight.
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+}
 set flow_dir build/flow
 if {[info exists ::env(FLOW_DIR)]} {
     set flow_dir $::env(FLOW_DIR)
@@ -112,8 +117,18 @@ proc open_stage {odb} {
     read_views
     read_db $odb
     read_sdc $sdc_func
-    source $platform/setRC.tcl
+    set_parasitic_rc
     set_dont_use $dont_use
+}
+
+# Wire and layer RC for the parasitic estimates
+# The platform's values are one set for every corner, and put Metal5 at 0.086 fF/um where the kit's
+# extraction gives 0.174 (typical). flow/layer_rc.tcl, fitted to the extraction of a routed layout,
+# sets each corner's values over them; the vias keep the platform's.
+proc set_parasitic_rc {} {
+    global platform
+    source $platform/setRC.tcl
+    source flow/layer_rc.tcl
 }
 
 # Design sources from the design description
