@@ -19,7 +19,7 @@ dict for {bank inst} $srams {
 # Build the register tree
 # Liberty's fanout limit of 8 binds the clock pins too, so leaf clusters hold 8 sinks at most. Only the
 # root nets get double spacing, because the global router had to strip that rule from dozens of branch
-# nets in the channels to remove overflow.
+# nets in the channels to remove overflow; the roots of small gated trees lose it again below.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
@@ -30,7 +30,131 @@ clock_tree_synthesis \
     -apply_ndr root_only \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Split the long leaf nets
+# The tree builder divides a gated clock's sinks by count, so a gated register group spread over the
+# die can end in leaf nets that run over a millimetre: u_router.at_result[52] sat on a 7-pin leaf
+# 1,266 um tall with a 464 ps clock slew at typical, and 50 clock pins broke the 150 ps limit
+# (runs/12). Each leaf whose sinks span more than max_leaf_span is cut by halves along its longer
+# side into groups no wider than group_span, and each group gets a buffer at its centre.
+set max_leaf_span 300.0
+set group_span 150.0
+set leaf_buffer sg13g2_buf_4
+proc sink_groups {sinks} {
+    global group_span
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || ($width <= $group_span && $height <= $group_span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+set split_nets 0
+set split_buffers 0
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL"} {
+            lappend leaf_nets $net
+        }
+    }
+}
+foreach net $leaf_nets {
+    set sinks {}
+    set sta_net [get_nets [$net getName]]
+    foreach pin [get_pins -of_objects $sta_net] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match clkbuf_* [$load getName]]
+            || [string match clkload* [$load getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            error "cts: no location for [$load getName] on [$net getName]"
+        }
+        lappend sinks [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set groups [sink_groups $sinks]
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $max_leaf_span || [llength $groups] < 2} {
+        continue
+    }
+    incr split_nets
+    foreach group $groups {
+        set pins {}
+        set cx 0.0
+        set cy 0.0
+        foreach sink $group {
+            lappend pins [lindex $sink 0]
+            set cx [expr {$cx + [lindex $sink 1]}]
+            set cy [expr {$cy + [lindex $sink 2]}]
+        }
+        set n [llength $group]
+        insert_buffer -buffer_cell $leaf_buffer -net $sta_net -load_pins $pins \
+            -location [list [expr {$cx / $n}] [expr {$cy / $n}]] -buffer_name clkleaf -net_name clkleaf_net
+        incr split_buffers
+    }
+}
+puts "cts: split $split_nets leaf nets longer than $max_leaf_span um with $split_buffers buffers"
+# Legalise the new buffers now, since moving them later shifts the clock arrivals that repair has used:
+# on a trial that left them to the legalisation after repair, the tree lost 0.37 ns there, against
+# 0.21 ns with no split buffers (runs/14).
+detailed_placement
 estimate_parasitics -placement
+
+# Take the non-default rule off small gated trees
+# The tree builder gives the root net of every gated clock double spacing. The decay table has 128
+# gates of 8 registers each, spread over the spine, and 243 of the 538 router markers in the spine's
+# worst window touch one of their nets (runs/14). A tree of at most small_tree_sinks registers keeps
+# the default rule; the trees of the two clocks and of the bank gates keep the wide one.
+set small_tree_sinks 16
+proc tree_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set out [$load findITerm X]
+        if {$out ne "NULL" && [[$load getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_1}
+            && [$out getNet] ne "NULL"} {
+            incr count [tree_sinks [$out getNet]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+set narrowed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[tree_sinks $net] <= $small_tree_sinks} {
+        $net setNonDefaultRule NULL
+        incr narrowed
+    }
+}
+puts "cts: default rule on $narrowed clock nets of trees with at most $small_tree_sinks registers"
 
 # Delay the axi_aclk tree to the latency of the core_clk tree
 # The two clocks are aligned at the pins and exchange data every cycle, but each tree is built alone,

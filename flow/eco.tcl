@@ -37,7 +37,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set hold_margin 0.05
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -max_passes 5
 remove_buffer_chains eco
 repair_timing -hold -hold_margin $hold_margin

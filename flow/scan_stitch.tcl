@@ -398,12 +398,22 @@ dict for {index runs} $chains {
 }
 puts "scan: $lockups lockup latches, [format %.0f $scan_wire] um of scan wire between flops"
 
-# Buffer scan_en and the long scan nets, then legalise
-# The functional constraints hold scan_en at zero, and repair leaves a constant net alone, so the case is
-# lifted first.
-unset_case_analysis [get_ports scan_en]
+# Buffer each scan_in port
+# The chains are stitched after buffer_ports, and repair buffers only the long scan_in nets: in the
+# routed layout of runs/12, scan_in[6] and scan_in[7] still met their first flops with no buffer.
+dict for {index runs} $chains {
+    set port_net [$port(in,$index) getNet]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$port_net getName]] -buffer_name "scan_in_buffer_$index"
+}
+
+# Buffer scan_en, test_mode and the long scan nets, then legalise
+# The functional constraints hold scan_en and test_mode at zero, and repair leaves a constant net alone,
+# so the cases are lifted first. test_mode reaches every reset bypass across the die; held constant, it
+# kept one small buffer and a 6.3 ns slew in the routed layout (runs/12).
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 global_connect
