@@ -60,7 +60,9 @@ eco: final
 scan-sim: final
 	scripts/scan_shift_sim.sh --netlist $(FLOW_DIR)/final.v
 
-scan-sim-fails: final
+# The failing cases run after the passing ones: each pair shares a work folder, and under make -j the
+# two builds raced in it (the clean-checkout run of runs/13 stopped on a broken precompiled header).
+scan-sim-fails: scan-sim
 	if scripts/scan_shift_sim.sh --netlist $(FLOW_DIR)/final.v --swap; then \
 	    echo "scan-sim-fails: the simulation passed a netlist with two chain links swapped" >&2; \
 	    exit 1; \
@@ -70,7 +72,7 @@ scan-sim-fails: final
 xprop: final
 	scripts/xprop_check.sh --netlist $(FLOW_DIR)/final.v
 
-xprop-fails: final
+xprop-fails: xprop
 	if scripts/xprop_check.sh --netlist $(FLOW_DIR)/final.v --no-reset; then \
 	    echo "xprop-fails: the check passed a netlist without resets" >&2; \
 	    exit 1; \
@@ -84,7 +86,7 @@ memories: gds
 	$(MEMORY_CHECK) -rd netlist=$(FLOW_DIR)/final.v
 
 # Show the memory check failing on a copy of the netlist with one SRAM swapped for the 1024x32
-memories-fails: gds
+memories-fails: memories
 	sed '0,/^ *RM_IHPSG13_1P_512x64_c2_bm_bist /s//RM_IHPSG13_1P_1024x32_c2_bm_bist /' $(FLOW_DIR)/final.v > $(FLOW_DIR)/final_1024x32.v
 	if $(MEMORY_CHECK) -rd netlist=$(FLOW_DIR)/final_1024x32.v; then \
 	    echo "memories-fails: the check passed a netlist with a 1024x32 SRAM" >&2; \
