@@ -127,3 +127,21 @@ named in the first column.
      - 0
      - 636 router markers; sign-off 426 markers and 83 shorts; DRC 128
      - 1,327,295 (89,552 cells)
+   * - 13-clean-checkout-signoff
+     - Pin make signoff to eight cores and record its figures in runs/signoff.csv
+     - make signoff from a clean checkout: every stage, views, own checks, sign-off run
+     - -1.795 (routed, extracted)
+     - -228.966
+     - -0.086 (slow), -0.065 (fast)
+     - 0
+     - 636 router markers
+     - as runs/12
+   * - 14-layer-rc-correlation
+     - Fit the flow's layer RC to the pattern-rule extraction for each corner (trial without the later parts of the next commit)
+     - layer RC fit, ECO attempt, trial to global route and detailed route
+     - -0.669 (routed, extracted; -0.489 at global route)
+     - -16.376
+     - -0.027 (slow), -0.001 (fast)
+     - 0
+     - 783 router markers, 31 antenna nets
+     -

@@ -11,21 +11,30 @@ Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 ![Routed layout](runs/route.png)
 
 The block is **not signed off**. The RTL is frozen at commit "Hold the
-register request in the core domain" (see below). The flow now runs from a
-clean checkout to a routed database, GDS and hand-off views, and the first
-whole sign-off run on them (`runs/12`, figures in `runs/signoff.csv`) fails:
-the detailed route, capped at nine iterations, leaves 636 router markers and
-35 antenna nets; setup misses by 1.795 ns at the slow corner and hold by up
-to 0.086 ns; 4,396 pins break the slew limit at the slow corner, the worst
-on the `test_mode` net, and the kit's DRC deck finds 128 markers. The known causes are the flow's layer RC, about 40%
-light against the sign-off extraction on the worst nets at the slow corner,
-and the `test_mode` net, which case analysis keeps from repair (`runs/12`).
-Function, coverage, mutants, gate-level simulation, equivalence, structure,
-crossings, power, IR drop and the constraint checks pass on the routed
-layout. `make signoff` runs every stage to the views, the project's own
-checks and the whole sign-off run in both modes. Every open item is listed in
-`signoff/pending`. Function, coverage and mutants, the flow through placement
-and the early constraint checks run in CI.
+register request in the core domain" (see below). `make signoff` rebuilt the
+block from a clean checkout of commit "Pin make signoff to eight cores and
+record its figures in runs/signoff.csv" to the routed database and GDS,
+repeating the earlier build's figures stage for stage (`runs/13`); its
+views, own checks and whole sign-off run were still running when this was
+written. The
+sign-off run on that layout fails (`runs/12`, figures in
+`runs/signoff.csv`): the detailed route, capped at nine iterations, leaves
+636 router markers, 538 of them in one window of the spine, and 35 antenna
+nets; setup misses by 1.795 ns at the slow corner and hold by up to 0.086
+ns; 4,396 pins break the slew limit at the slow corner, the worst on the
+`test_mode` net; 50 clock pins break the clock slew limit; and the kit's DRC
+deck finds 128 markers. Since that run the flow fits its layer RC to the
+extraction for each corner, frees `test_mode` for repair, buffers every
+`scan_in` port, splits long clock leaves and keeps small gated clock trees
+on the default routing rule (`runs/14`). A routed trial with the fitted RC,
+the `test_mode` repair and the split leaves came out at -0.669 ns of setup
+and -0.027 ns of hold on the extraction, with 783 router markers
+(`runs/14`); no sign-off run has been made on the flow with all of the
+changes. Function, coverage, mutants, gate-level simulation,
+equivalence, structure, crossings, power, IR drop and the constraint checks
+pass on the routed layout. Every open item is listed in `signoff/pending`.
+Function, coverage and mutants, the flow through placement and the early
+constraint checks run in CI.
 
 ## RTL freeze
 
@@ -44,7 +53,7 @@ commit.
 | Bit-exact to the reference model | every record | every record of 12 runs | same check |
 | Coverage | 90% of lines and branches | 99.66% of lines, 99.28% of branches, no exclusion | sign-off coverage check, same commit (in CI) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; why the three survivors change no port is in `doc/verification.rst` | sign-off mutant check, same commit (in CI) |
-| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.431 ns after global-route repair (estimated parasitics); -1.795 ns routed, 308 of 15,497 endpoints (sign-off run) | `runs/12` |
+| core_clk setup at slow, 1.08 V, 125 C | 8.695 ns, WNS >= 0 | -0.431 ns after global-route repair (estimated parasitics); -1.795 ns routed, 308 of 15,497 endpoints (sign-off run); -0.669 ns routed and extracted on the trial of the fitted layer RC (no sign-off run) | `runs/12`, `runs/14` |
 | Hold, every corner | WNS >= 0 | -0.086 ns slow, -0.031 ns typical, -0.065 ns fast routed; removal in shift mode -0.040 ns fast (sign-off run) | `runs/12` |
 | Shot input paths | 2.785 ns | slack +0.337 ns placed | `runs/09` |
 | Slew and capacitance | Liberty and SDC limits | 4,396 pins over the 0.75 ns slew limit at slow, 20 at fast; worst 6.3 ns on the `test_mode` net (sign-off run) | `runs/12` |
@@ -83,7 +92,8 @@ You need the OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog
 and KLayout that the `chip` machine image provides, the IHP SG13G2 PDK under
 `$PDK_ROOT/ihp-sg13g2`, the flow platform files under `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. `jq` and `tcllib` come from
-Debian's packages (`.ci/run` installs them).
+Debian's packages (`.ci/run` installs them). `make layer-rc` also needs Python 3
+with numpy.
 
 ## Use
 
@@ -94,7 +104,8 @@ Debian's packages (`.ci/run` installs them).
 | `make ci-flow` | the flow through placement with its constraint, macro and supply checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make groute`, `make route`, `make final`, `make gds`, `make views` | the later stages, to the hand-off views in `build/flow/views/` |
-| `make eco` | a timing and antenna ECO on the final database (not yet run on a routed database) |
+| `make eco` | a timing and antenna ECO on the final database; on the routed layout of `runs/12` its incremental global route of 1,905 stripped nets did not end in 49 minutes, while a hold-only round (115 buffers, 230 nets) routed globally at once (`runs/14`) |
+| `make layer-rc` | refits `flow/layer_rc.tcl`, the flow's layer RC for each corner, to the extraction of the routed layout (run by hand; its result is committed) |
 | `make signoff` | every stage to the hand-off views, the own checks, then `signoff run` |
 | `bash .ci/run` | the continuous-integration run |
 
