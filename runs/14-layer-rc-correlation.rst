@@ -144,5 +144,9 @@ sign-off run extracts)::
 against -1.795 ns (TNS -228.966 ns) and hold -0.086 and -0.065 ns for the
 flow with the platform's RC (``runs/13``). The global-route estimate and the
 extraction now differ by 0.18 ns of setup (-0.489 against -0.669 ns) where
-they differed by 1.36 ns (-0.431 against -1.795 ns). No sign-off run was
-made on this trial.
+they differed by 1.36 ns (-0.431 against -1.795 ns). On the same
+extracted parasitics, ``report_check_types -max_slew -violators`` finds 26
+pins over the 0.75 ns limit at slow and none at fast (the worst 0.89 ns, on
+``u_bank_5/write_word[5]`` and ``u_bank_7/write_word[5]``), where the
+sign-off run of ``runs/12`` found 4,396 and 20. No sign-off run was made on
+this trial.

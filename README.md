@@ -28,8 +28,8 @@ extraction for each corner, frees `test_mode` for repair, buffers every
 `scan_in` port, splits long clock leaves and keeps small gated clock trees
 on the default routing rule (`runs/14`). A routed trial with the fitted RC,
 the `test_mode` repair and the split leaves came out at -0.669 ns of setup
-and -0.027 ns of hold on the extraction, with 783 router markers
-(`runs/14`); no sign-off run has been made on the flow with all of the
+and -0.027 ns of hold on the extraction, 26 pins over the slew limit at
+slow, and 783 router markers (`runs/14`); no sign-off run has been made on the flow with all of the
 changes. Function, coverage, mutants, gate-level simulation,
 equivalence, structure, crossings, power, IR drop and the constraint checks
 pass on the routed layout. Every open item is listed in `signoff/pending`.
