@@ -42,5 +42,23 @@ header and the other ran the passing binary on the swapped netlist. Commit
 "Run each own check's failing case after its passing case, which share a
 work folder" orders the pairs; the checkout took that commit (it changes no
 stage input, so make kept every stage) and ``make -j 3 signoff`` went on
-from the views. Its views, own checks and sign-off run were still running
-when this record was written.
+from the views.
+
+Own checks, on the final netlist and GDS: the scan shift simulation passes
+all eight chains and fails the swapped netlist; the four-state reset check
+passes and fails the netlist without resets; the memory check passes and
+fails the netlist with one 1024x32 SRAM; views and ``make measure`` as in
+``runs/12``.
+
+``signoff run signoff/cec_engine.toml -j 8 --record`` took 87.5 minutes
+(DRC 4,828 s of it, contended) and wrote ``runs/signoff.csv`` with the same
+figures as ``runs/12``. Verdict: SIGNOFF OPEN (not signed off), 22 checks
+passed; open: routing, antenna, drc, lvs, slack, clocks and electrical, each
+with the figure of ``runs/12`` and a row in ``signoff/pending``: 187 Metal2
+spacing, 197 Metal2 shorts, 17 Metal3 spacing, 24 Metal3 shorts and 1
+Metal4 short, 83 shorts; 35 antenna nets; DRC 108 M2.b, 8 M2.a, 12 M3.b;
+35 LVS shorts; setup -1.7947 ns (308 of 15,497 endpoints), hold -0.0858,
+-0.0309 and -0.0654 ns, removal in shift mode -0.0116 and -0.0404 ns;
+clock slew 464 ps at typical on 50 pins; slew over 0.75 ns at 4,396, 98
+and 20 pins, and scan_in[6] and scan_in[7] without a buffer. Not
+applicable: frozen, rebuilt, levels, faults, record.

@@ -14,9 +14,9 @@ The block is **not signed off**. The RTL is frozen at commit "Hold the
 register request in the core domain" (see below). `make signoff` rebuilt the
 block from a clean checkout of commit "Pin make signoff to eight cores and
 record its figures in runs/signoff.csv" to the routed database and GDS,
-repeating the earlier build's figures stage for stage (`runs/13`); its
-views, own checks and whole sign-off run were still running when this was
-written. The
+repeating the earlier build's figures stage for stage, then the views, the
+project's own checks and the whole sign-off run in both modes, whose
+verdict and figures equal those of `runs/12` (`runs/13`). The
 sign-off run on that layout fails (`runs/12`, figures in
 `runs/signoff.csv`): the detailed route, capped at nine iterations, leaves
 636 router markers, 538 of them in one window of the spine, and 35 antenna
