@@ -150,3 +150,22 @@ pins over the 0.75 ns limit at slow and none at fast (the worst 0.89 ns, on
 ``u_bank_5/write_word[5]`` and ``u_bank_7/write_word[5]``), where the
 sign-off run of ``runs/12`` found 4,396 and 20. No sign-off run was made on
 this trial.
+
+The flow with all of the changes
+--------------------------------
+
+Commit "Record the clean-checkout make signoff: a whole verdict in both
+modes, equal to runs/12" (flow of "Repair test_mode and every scan_in port,
+split long clock leaves, narrow small gated trees"), ``make groute`` on
+eight threads, beside the sign-off run of ``runs/13``::
+
+    cts: final       slow setup WNS   -0.071  TNS    -0.164  hold WNS    0.091
+    cts: final       fast setup WNS    1.755  TNS     0.000  hold WNS    0.080
+    groute: routed   slow setup WNS   -1.714  TNS  -163.669  hold WNS   -0.129
+    groute: repaired slow setup WNS   -0.689  TNS    -3.406  hold WNS    0.089
+    groute: repaired fast setup WNS    1.741  TNS     0.000  hold WNS   -0.043
+
+The tree comes out 0.42 ns better than the trial's with its leaf buffers
+legalised as they are added; global route converged (12 extra iterations)
+but the repair leaves -0.689 ns of setup and -0.043 ns of hold at fast,
+both worse than the trial's at this stage. It was not routed.
