@@ -163,3 +163,12 @@ named in the first column.
      - 0
      - 0 router markers, 0 antenna nets; sign-off routing, DRC and LVS clean
      - 1,341,194 (91,691 cells)
+   * - 17-split-tree-signoff
+     - Split clock nets of more than eight loads, and leaves whose buffer sits far from its registers
+     - ECO rounds 2 and 3, final, views, own checks, sign-off run (SIGNOFF OPEN; open: slack, clocks, electrical)
+     - -0.896 routed; -0.374, -0.049, -0.051 after ECO rounds 1 to 3; -0.051 sign-off
+     - -13.216 routed; -0.116 sign-off
+     - +0.076 (slow), +0.051 (fast) func; +0.038 shift fast (sign-off)
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off routing, DRC and LVS clean
+     - 1,349,984 (92,146 cells)
