@@ -28,7 +28,7 @@ route: groute
 
 # Timing ECO on the routed database, on its extraction
 eco: route
-	$(call stage,eco,$(STAMPS)/route.sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/eco.tcl,$(FLOW_DIR)/9_eco.odb,( \
+	$(call stage,eco,$(STAMPS)/route.sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/eco.tcl flow/eco_repairs.tcl,$(FLOW_DIR)/9_eco.odb,( \
 	    EXTRACT_ODB=$(FLOW_DIR)/9_route.odb EXTRACT_PREFIX=$(FLOW_DIR)/eco_before $(OPENROAD) flow/extract.tcl && \
 	    $(OPENROAD) flow/eco.tcl ))
 
@@ -37,7 +37,7 @@ eco: route
 # A round runs the same script in a folder of its own, where the result of the round before is its input.
 # $(1) round, $(2) stage before it, $(3) that stage's database
 define eco_round
-	$(call stage,eco$(1),$(STAMPS)/$(2).sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/eco.tcl,$(FLOW_DIR)/9_eco$(1).odb,( \
+	$(call stage,eco$(1),$(STAMPS)/$(2).sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/eco.tcl flow/eco_repairs.tcl,$(FLOW_DIR)/9_eco$(1).odb,( \
 	    mkdir -p $(FLOW_DIR)/eco$(1) && \
 	    cp $(3) $(FLOW_DIR)/eco$(1)/9_route.odb && \
 	    EXTRACT_ODB=$(3) EXTRACT_PREFIX=$(FLOW_DIR)/eco$(1)/eco_before $(OPENROAD) flow/extract.tcl && \

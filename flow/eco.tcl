@@ -55,86 +55,43 @@ foreach net [$block getNets] {
     set before_net([$net getName]) [connections $net]
 }
 
-# Upsize the drivers of slew violations
-# Slew and setup are repaired by sizing alone, so that every routed net keeps its extracted wire. A
-# net that a repair creates has no parasitics here (EST-0027), and the buffered slew repair of
-# runs/15 left a sg13g2_buf_1 on such a net, which then routed to 0.378 pF. Placement estimates
-# under the extraction stop repair_timing with EST-0104. A driver that has no larger cell of its
-# kind is left for the report.
-proc upsize_slew_drivers {rounds} {
-    set block [ord::get_db_block]
-    set resized 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -violators -max_count 100000
-        set text [sta::redirect_string_end]
-        set drivers [dict create]
-        foreach line [split $text \n] {
-            if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                continue
-            }
-            if {[get_property $pin direction] ne "output"} {
-                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            }
-            if {[llength $pin] != 1} {
-                continue
-            }
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-                dict set drivers [$inst getName] $inst
-            }
-        }
-        set count 0
-        dict for {name inst} $drivers {
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_([0-9]+)$} $master -> kind drive]} {
-                continue
-            }
-            set larger {}
-            foreach cell [get_lib_cells -quiet */${kind}_*] {
-                set candidate [get_name $cell]
-                set size [string range $candidate [string length ${kind}_] end]
-                if {[string is digit -strict $size] && $size > $drive && ![get_property $cell dont_use]} {
-                    lappend larger [list $size $candidate]
-                }
-            }
-            if {$larger eq ""} {
-                continue
-            }
-            replace_cell $name [lindex [lsort -integer -index 0 $larger] 0 1]
-            incr count
-        }
-        puts "eco: slew round $round, [dict size $drivers] drivers in violation, $count upsized"
-        incr resized $count
-        if {$count == 0} {
-            break
-        }
-    }
-    puts "eco: $resized slew drivers upsized, [sta::max_slew_violation_count] slew violations left"
-}
+# Repairs that keep the routed wires: flow/eco_repairs.tcl
+source flow/eco_repairs.tcl
 
 # Repair on the extracted parasitics
 # Fill comes out first to make room, and goes back once the changed nets are routed.
 remove_fillers
 global_route -start_incremental
+balance_port_registers
 unset_case_analysis [get_ports test_mode]
 upsize_slew_drivers 4
 set_case_analysis 0 [get_ports test_mode]
+# The pass repairs to a margin over its own reading, since that reads about 0.05 ns better than the
+# extraction does (runs/17: 0.000 against -0.054 ns).
+set setup_margin 0.1
 if {$setup_slack < 0.0} {
-    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 \
+            -setup_margin $setup_margin
+        report_stage eco "pass $pass"
+        restore_parasitics
+        report_stage eco "pass $pass read"
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0.0} {
+            break
+        }
+    }
 }
+# Split the slew nets after the setup passes, which would otherwise chase the whole wire that the
+# split net keeps in this session (-0.546 ns on a trial of runs/17's layout), and before the hold
+# repair, which then sees any clock net that a split makes later.
+unset_case_analysis [get_ports test_mode]
+split_slew_nets
+set_case_analysis 0 [get_ports test_mode]
 # Repair hold with margin
 # With 0.03 ns the antenna rounds left -0.003 ns at fast (runs/15), and new nets are timed without wire.
 set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+restore_parasitics
 report_stage eco "repaired"
 
 # Legalise only the new and resized cells
