@@ -110,7 +110,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved
+# Remove the wires of every net whose connections changed
+# A net that only meets a resized or moved cell keeps its wire, and the router mends its pin access:
+# stripped too, 387 such nets were routed again from their guides in a trial of runs/17, and one of
+# them (net3966, behind fanout3978) went from 1.41 mm to 3.94 mm and -1.076 ns. A net that a buffer
+# split, or that gained or lost a pin, loses its wire and is routed again.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -124,6 +128,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set rewired {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -131,17 +136,18 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![info exists before_net($name)] || $before_net($name) ne [connections $net]} {
         dict set touched $name $net
+        dict set rewired $name $net
     }
 }
 set rerouted 0
-dict for {name net} $touched {
+dict for {name net} $rewired {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rerouted
     }
 }
-puts "eco: [dict size $touched] nets changed, $rerouted routed nets stripped"
+puts "eco: [dict size $touched] nets changed, [dict size $rewired] of them in their connections, $rerouted routed nets stripped"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
 
 # Route the changed nets and repair their antennas

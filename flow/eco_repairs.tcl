@@ -150,8 +150,34 @@ proc split_slew_nets {} {
         if {[$db_net getSigType] eq "CLOCK"} {
             set cell sg13g2_buf_16
         }
-        set mx [expr {($dx + $cx) / 2.0 / $dbu}]
-        set my [expr {($dy + $cy) / 2.0 / $dbu}]
+        # Halfway, or nearer the driver where the point falls on an SRAM and its halo: the
+        # legaliser moved a buffer placed on one 253 um away (runs/17)
+        set macros {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                set halo [expr {20 * $dbu}]
+                lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            }
+        }
+        foreach t {0.5 0.4 0.3 0.2 0.1 0.0} {
+            set px [expr {$dx + $t * ($cx - $dx)}]
+            set py [expr {$dy + $t * ($cy - $dy)}]
+            set inside 0
+            foreach box $macros {
+                lassign $box x0 y0 x1 y1
+                if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                break
+            }
+        }
+        set mx [expr {$px / $dbu}]
+        set my [expr {$py / $dbu}]
         incr split
         insert_buffer -buffer_cell $cell -net $net -load_pins $moved -location [list $mx $my] \
             -buffer_name eco_slew_$split -net_name eco_slew_net_$split
