@@ -7,8 +7,9 @@ block, which abuts its north edge, takes the shot stream from the pattern
 decompression block on its west side and hands corrected shots to the
 deflection sequencer on its east side. This page gives what you need to place,
 power, clock, test and time it. Figures named by a run come from that run's
-record in ``runs/``. The columns headed ``runs/16`` hold the figures of
-the latest sign-off run, whose layout the hand-off views are built from.
+record in ``runs/``. The columns headed ``runs/18`` hold the figures of
+the sign-off run of release 1.0, whose layout the hand-off views are built
+from.
 
 Outline
 -------
@@ -127,19 +128,19 @@ of the kit's Liberty model, so they are estimates.
 
    * - Figure, sustained workload
      - ``runs/12`` (estimate)
-     - ``runs/16`` (estimate)
+     - ``runs/18`` (estimate)
    * - power
      - 97.44 mW (about 81 mA at 1.2 V)
-     - 92.91 mW
+     - 93.67 mW (about 78 mA at 1.2 V)
    * - SRAMs
      - 39.74 mW
      - 39.74 mW
-   * - clock tree
+   * - clock tree and clock gates
      - 25.87 mW
-     - 21.21 mW
+     - 21.86 mW
    * - static IR drop, worst rail
      - 0.216% (2.59 mV)
-     - 0.222% (2.66 mV)
+     - 0.22% (2.68 mV) on VDD, 0.14% (1.74 mV) on VSS
 
 Clocks
 ------
@@ -166,37 +167,41 @@ registers with the block's registers and not with the pin.
      - Corner
      - ``runs/12`` mean (ns)
      - ``runs/12`` earliest to latest (ns)
-     - ``runs/16`` mean (ns)
-     - ``runs/16`` earliest to latest (ns)
+     - ``runs/18`` mean (ns)
+     - ``runs/18`` earliest to latest (ns)
    * - ``core_clk``
      - slow
      - 3.524
      - 3.264 to 4.082
-     - 2.893
-     - 2.224 to 3.775
+     - 2.883
+     - 2.199 to 3.704
    * - ``core_clk``
      - fast
      - 1.496
      - 1.365 to 1.800
-     - 1.247
-     - 0.932 to 1.634
+     - 1.232
+     - 0.917 to 1.544
    * - ``axi_aclk``
      - slow
      - 3.536
      - 3.522 to 3.778
-     - 2.983
-     - 2.971 to 3.199
+     - 3.018
+     - 3.006 to 3.237
    * - ``axi_aclk``
      - fast
      - 1.519
      - 1.509 to 1.613
-     - 1.294
-     - 1.281 to 1.384
+     - 1.308
+     - 1.296 to 1.390
 
 The figures of ``runs/12`` are of an earlier tree with a buffer every 100 um.
-The tree of ``runs/16`` has a buffer every 300 um on its trunk. Its
-core_clk registers spread over 1.55 ns at slow (2.224 to 3.775 ns), and the
-timing models carry that spread in their port arcs.
+The tree of ``runs/18`` has a buffer every 300 um on its trunk, halves every
+clock net of more than eight loads and splits leaves whose buffer sits far
+from its registers. Its core_clk registers spread over 1.505 ns at slow
+(2.199 to 3.704 ns), and the timing models carry that spread in their port
+arcs. The registers on port paths are held within 0.5 ns of the mean: the
+three that the tree clocked earliest (scan-chain ends in the router) have two
+clock buffers each from the ECO, and sit 0.32 ns before the mean at slow.
 
 Resets
 ------
@@ -289,7 +294,7 @@ changes domain at most once per domain.
      - Input
      - Output
      - Flip-flops (``runs/12``)
-     - Lockup latches (``runs/16``)
+     - Lockup latches (``runs/18``)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -333,8 +338,9 @@ changes domain at most once per domain.
 
 A shift simulation of the netlist (``make scan-sim``) shifts a pattern through
 all eight chains and checks every bit and each chain's length. It passed on
-the netlist of ``runs/12``, and on the netlist of ``runs/16`` it got every
-pattern bit back on all eight chains, each 875 flip-flops long.
+the netlist of ``runs/12``, and on the netlist of ``runs/18`` it got every
+pattern bit back on all eight chains (600 bits each), each 875 flip-flops
+long.
 
 Views
 -----

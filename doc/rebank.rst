@@ -171,8 +171,9 @@ Timing margins
 ~~~~~~~~~~~~~~
 
 The figures below come from the sign-off run and ``make path-margins`` of
-``runs/16``, on the layout of commit "Run the ECO in three rounds, each on the
-extraction of the round before". Slack is taken on the routed layout,
+``runs/18``, on the layout of commit "ECO: keep the wires of nets that only
+meet a resized cell, and keep split buffers off the SRAMs", which release 1.0
+carries. Slack is taken on the routed layout,
 extracted with the kit's pattern rules (capacitance times 1.12 at slow and 0.88 at fast), flat with the kit's SRAM
 Liberty at each corner, 5% OCV and 260 ps setup and 50 ps hold uncertainty.
 The kit has no -40 C view of the SRAM, so its -55 C view stands in at the fast
@@ -185,23 +186,23 @@ corner.
      - Setup WNS (ns)
      - Hold WNS (ns)
    * - func, slow
-     - -0.105
-     - +0.079
+     - +0.044
+     - +0.066
    * - func, typical
-     - +1.221
-     - +0.079
+     - +1.264
+     - +0.084
    * - func, fast
-     - +1.760
-     - +0.049
+     - +1.797
+     - +0.052
    * - shift, slow
-     - +16.788
-     - +0.079
+     - +16.502
+     - +0.066
    * - shift, typical
-     - +18.618
-     - +0.079
+     - +18.252
+     - +0.084
    * - shift, fast
-     - +18.944
-     - +0.021
+     - +18.701
+     - +0.027
 
 .. list-table::
    :header-rows: 1
@@ -213,56 +214,57 @@ corner.
    * - SRAM clock to ``captured_word``
      - setup, slow
      - 1.16 ns plus the SRAM clock lead
-     - +1.295
+     - +1.466
    * - bank registers to ``A_ADDR``
      - hold, fast
      - 0.34 ns SRAM hold
-     - +0.060
+     - +0.140
    * - bank registers to ``A_DIN``
      - hold, fast
      - 0.41 ns SRAM hold
-     - +0.073
+     - +0.115
    * - bank registers to ``A_BM``
      - hold, fast
      - 0.41 ns SRAM hold
-     - +0.087
+     - +0.175
    * - bank loop, forward and multiply into the product register
      - setup, slow
      - one cycle
-     - +0.321
+     - +0.179
    * - bank loop, charge add and saturation into the result register
      - setup, slow
      - one cycle
-     - +1.417
+     - +1.414
    * - table round trip, capture to ``selected_factor``
      - setup, slow
      - one cycle
-     - -0.105
+     - +0.044
    * - ``shot_in_valid``, ``shot_in_data`` to the first register
      - setup, slow
      - 5.65 ns outside (2.785 ns inside)
-     - +0.255
+     - +0.262
    * - ``shot_in_ready``
      - setup, slow
      - 5.65 ns outside
-     - +1.857
+     - +1.330
    * - ``shot_out_*``, both ways
      - setup, slow
      - 3.9 ns outside
-     - +1.096
+     - +1.245
    * - ``s_axi_*``, both ways
      - setup, slow
      - 7.0 ns outside
-     - +6.621
+     - +6.647
    * - every port, func
      - hold, fast
      - 0 ns outside
-     - +0.064
+     - +0.081
 
-The table round trip misses setup at slow by 0.105 ns on bank 8 and 0.03 ns
-on bank 4, so the block is not yet signed off. The capture of the wide word and the
-hold of the masked writes, which the rebanking changed, meet their checks at
-every corner.
+Every path class meets its check. The table round trip is the closest, at
++0.044 ns on bank 5 at slow, after the ECO of ``runs/18``. The capture of the
+wide word and the hold of the masked writes, which the rebanking changed, meet
+their checks at every corner. Scan shift is the shift mode above: hold
++0.027 ns at fast, setup over 16 ns at every corner.
 
 Memory shapes
 ~~~~~~~~~~~~~
