@@ -37,7 +37,7 @@ black boxes) pass, as do the mutants, gate simulation, power and IR drop.
 ==============================  ======================  ======================
 Figure                          ``runs/16`` (old tree)  this run (split tree)
 ==============================  ======================  ======================
-setup, func slow                -0.105 ns (2 endpoints) -0.051 ns (5 of 15,369,
+setup, func slow                -0.105 ns (2 ends)      -0.051 ns (5 of 15,369,
                                                         TNS -0.116)
 setup, func typical / fast      +1.221 / +1.760 ns      +1.253 / +1.787 ns
 hold, func slow / typ / fast    +0.079 / +0.079 /       +0.076 / +0.084 /
@@ -60,7 +60,7 @@ core_clk insertion, slow        2.893 ns, skew 1.550    2.901 ns (2.196 to
                                                         3.701), skew 1.505
 core_clk insertion, fast        1.247 ns                1.243 ns (0.917 to
                                                         1.541), skew 0.624
-axi_aclk insertion, slow / fast 2.983 / 1.294 ns        3.018 / 1.308 ns
+axi_aclk insertion, slow, fast  2.983 / 1.294 ns        3.018 / 1.308 ns
 ==============================  ======================  ======================
 
 The split tree closed the clock slew and clock fanout items that it was made

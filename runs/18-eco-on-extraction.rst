@@ -85,8 +85,8 @@ setup, shift slow / typ / fast      +16.478 / +18.264 /     +16.502 / +18.252 /
                                     +18.710 ns              +18.701 ns
 hold, shift slow / typ / fast       +0.076 / +0.084 /       +0.066 / +0.084 /
                                     +0.038 ns               +0.027 ns
-port registers' clock arrival       3 of 681 over, 0.541 ns all within 0.5 ns; the
-                                    early                   three delayed ones at
+port registers' clock arrival       3 of 681 over, 0.541    all within 0.5 ns; the
+                                    ns early                three delayed ones at
                                                             2.562 to 2.583 ns
                                                             against a mean of
                                                             2.883 ns
@@ -119,7 +119,7 @@ memory check passed 6 of 6 items (2 of 6 failed on the netlist with a
 Path class                                          Check         Slack (ns)
 ==================================================  ============  ==========
 SRAM clock to ``captured_word``                     setup, slow   +1.466
-bank registers to ``A_ADDR`` / ``A_DIN`` / ``A_BM``  hold, fast    +0.140 /
+bank registers to ``A_ADDR``, ``A_DIN``, ``A_BM``   hold, fast    +0.140 /
                                                                   +0.115 /
                                                                   +0.175
 bank loop, multiply into the product register       setup, slow   +0.179
@@ -131,3 +131,57 @@ table round trip to ``selected_factor``             setup, slow   +0.044
 ``s_axi_*``                                         setup, slow   +6.647
 every port                                          hold, fast    +0.081
 ==================================================  ============  ==========
+
+Views read back
+---------------
+
+``make views`` rebuilt the hand-off views from the final database of this
+layout, and ``make views-readback`` read the abstract and each corner's
+Liberty around the block in a fresh OpenROAD session, with the block's port
+constraints, one corner a session (``views-readback-fails`` failed on a
+Liberty without the ``shot_out_*`` arcs, as it should). Slack in ns, models
+against the block's own timing of ``make path-margins`` at the same corner:
+
+==============  ============  ============  ============  ============
+Port group      setup, slow   setup, slow   hold, fast    hold, fast
+                (models)      (block)       (models)      (block)
+==============  ============  ============  ============  ============
+``shot_in_*``   +0.664        +0.262        +0.167        -
+``shot_out_*``  +1.722        +1.245        +0.092        -
+``s_axi_*``     +7.106        +6.647        +0.116        -
+``scan_*``      +2.741        -             +0.140        -
+every port      -             -             -             +0.081
+==============  ============  ============  ============  ============
+
+The models read setup about 0.4 to 0.5 ns better than the block's own
+timing, as in ``runs/16``: ``write_timing_model`` leaves out the 5% derate,
+and the rest has not been taken apart. Hold through the models is at least
+as good as the block's worst port hold. An integrator should keep that
+margin in mind at the top.
+
+Release 1.0: SIGNOFF PASS
+-------------------------
+
+With the pending rows removed, on commit "Remove the pending rows: the ECO
+layout passes slack, clocks and electrical in the sign-off run" (``b05e785``,
+release 1.0, tag ``v1.0``), two whole sign-off runs were made side by side on
+the same layout, eight cores each:
+
+- ``make -j 3 signoff``: every stage kept by its stamp (inputs unchanged),
+  the own checks again (scan shift PASS, and FAIL with 591 misses on the
+  swapped netlist; four-state PASS, and FAIL on the netlist without resets;
+  memories PASS 6 of 6, and FAIL 2 of 6 on the 1024x32 netlist), then
+  ``signoff run signoff/cec_engine.toml -j 8 --record``:
+  ``SIGNOFF PASS cec_engine: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record``. Its figures equal those in ``runs/signoff.csv``.
+- ``signoff run signoff/cec_engine.toml -j 8 --release --out
+  build/signoff-release``: ``SIGNOFF PASS cec_engine: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults``, the record check comparing
+  its 17 figures with ``runs/signoff.csv`` among the 30.
+
+Both runs read the same figures as the run above (setup +0.043936 ns, hold
++0.026973 ns at their worst, power 93.674 mW). The layout's stages up to the
+detailed route were built in the same build folder as ``runs/16`` and
+``runs/17`` from the same committed inputs, each stage checked against the
+content of its inputs; no stage was rebuilt from an emptied build folder for
+release 1.0 itself.

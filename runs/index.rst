@@ -174,7 +174,7 @@ named in the first column.
      - 1,349,984 (92,146 cells)
    * - 18-eco-on-extraction
      - ECO: keep the wires of nets that only meet a resized cell, and keep split buffers off the SRAMs
-     - ECO in three rounds, final, views, own checks, sign-off run (every item passed; FAIL only on the three stale pending rows, then removed)
+     - ECO in three rounds, final, views, own checks, sign-off run (every item passed; FAIL only on the three stale pending rows, then removed); then SIGNOFF PASS from make signoff and from signoff run --release (release 1.0)
      - -0.896 routed; -0.272, +0.044, +0.044 after ECO rounds 1 to 3; +0.044 sign-off
      - -13.216 routed; 0 sign-off
      - +0.066 (slow), +0.052 (fast) func; +0.027 shift fast (sign-off)
