@@ -347,7 +347,10 @@ Views
 
 ``make views`` builds every stage from synthesis to the hand-off views in
 ``build/flow/views``, redoing only the stages whose inputs changed. A build
-from a clean checkout takes several hours, most of it in the detailed route.
+from a clean checkout took 2 h 16 min to the views on fifteen cores (14
+router threads), most of it in the detailed route (35 min) and the three ECO
+rounds (59 min); ``make signoff`` adds the own checks and the 42-minute
+sign-off run (``runs/19``).
 ``make final`` writes the netlist and the SPEF files in ``build/flow`` and
 ``make gds`` the layout. ``make views`` then copies them and writes the LEF
 abstract, the timing models and the SDC files. ``make memories``,

@@ -181,3 +181,12 @@ named in the first column.
      - 0
      - 0 router markers, 0 antenna nets; sign-off routing, DRC and LVS clean
      - 1,350,552 (92,156 cells)
+   * - 19-clean-rebuild-of-release
+     - Record release 1.0: SIGNOFF PASS from make signoff and from signoff run --release on commit b05e785 (flow inputs equal to release 1.0)
+     - every stage from an empty build folder to the views, own checks, make signoff (SIGNOFF PASS, 29 passed), signoff run --release (SIGNOFF PASS, 30 passed), path margins and views read-back
+     - -0.133 at global route; -0.896 routed; -0.272, +0.044, +0.044 after ECO rounds 1 to 3; +0.044 sign-off
+     - -0.917 at global route; -13.216 routed; 0 sign-off
+     - +0.066 (slow), +0.052 (fast) func; +0.027 shift fast (sign-off)
+     - 0
+     - 30 router markers and 38 antenna nets after the route; 0 and 0 after the ECO; sign-off routing, DRC and LVS clean
+     - 1,350,552 (92,156 cells)

@@ -15,11 +15,14 @@ slack, clocks and electrical in the sign-off run" (`b05e785`, tag `v1.0`).
 `signoff`, the project's sign-off tool, gave **SIGNOFF PASS** for
 `cec_engine` in both modes (`func`, `shift`) at the slow, typical and fast
 corners on its layout: once from `make signoff`, and once with the release
-bars (`signoff run signoff/cec_engine.toml --release`). Every stage of that
-layout was built by `make` from the committed files, each stage checked
-against the content of its inputs; the build folder was not emptied first,
-so the stages up to the detailed route come from the build of `runs/16`
-and `runs/17` (same inputs). The project's own checks (scan shift, four-state
+bars (`signoff run signoff/cec_engine.toml --release`). That layout was
+first built in a build folder kept from `runs/16` and `runs/17` (`runs/18`);
+`make signoff` from an empty build folder then rebuilt every stage from the
+committed files in 3 h 1 min and again gave SIGNOFF PASS, with every
+sign-off figure, the layout picture, the path margins and the views
+read-back unchanged, and the release run on that rebuild passed as well
+(`runs/19`, on a commit that differs from release 1.0 only in this README
+and `runs/`). The project's own checks (scan shift, four-state
 reset, memory shapes, path margins, views read-back) pass and fail on their
 bad inputs. Nothing is open: `signoff/pending` is gone.
 
