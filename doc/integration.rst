@@ -215,10 +215,12 @@ clock buffers each from the ECO, and sit 0.32 ns before the mean at slow.
 
 The flow after release 1.0 lets the tree builder meet the fanout limit and
 the clock slew itself, with buf_8 and buf_16 and the clock gates clustered by
-eight within 400 um, and then delays the leaves that come early. On placement
-estimates its core_clk registers spread over 0.460 ns at slow, with a mean of
-2.720 ns (``runs/20``). That layout has not been routed to the end, so no
-views of it exist yet.
+eight within 400 um, and then delays the leaves that come early. Routed and
+extracted, its core_clk registers spread from 2.386 to 2.944 ns at slow
+(mean 2.585 ns) and from 1.062 to 1.376 ns at fast (mean 1.149 ns), and
+axi_aclk's mean is 2.839 and 1.230 ns (``runs/22``). That layout is not
+signed off, because 162 of its clock pins are over the 150 ps clock slew at
+typical, and its views read up to 0.071 ns better than the block.
 
 Resets
 ------
@@ -369,7 +371,7 @@ checkout took 2 h 16 min to the views on a machine of fifteen cores (14
 router threads), most of it in the detailed route (35 min) and the three ECO
 rounds (59 min), and ``make signoff`` added the own checks and the 42-minute
 sign-off run (``runs/19``). With the decap cells of the current flow the
-detailed route takes longer (``runs/20``).
+detailed route took 5,676 s and the three ECO rounds 9,890 s (``runs/22``).
 ``make final`` writes the netlist and the SPEF files in ``build/flow`` and
 ``make gds`` the layout. ``make views`` then copies them and writes the LEF
 abstract, the timing models and the SDC files. ``make memories``,
@@ -478,6 +480,16 @@ Typical is reported and not held to these limits. The comparison stands in
 ``views_block_CORNER.rpt`` and ``views_model_CORNER.rpt`` beside it.
 ``make views-readback-fails`` makes the slow model's ``shot_in_*`` setup arcs
 0.2 ns more optimistic and passes only when the read-back fails on them.
+
+On release 1.0's clock-tree database every group read within 0.001 ns
+(``runs/21``). On the routed layout of the current flow the core_clk groups
+read up to 0.071 ns better through the models at slow, so the read-back
+fails there (``runs/22``). The clock port's routed net holds 0.185 pF over
+about 1 mm, and the models keep it as one lump on their clock pin, so a
+driver at the chip's side sees it without its wire resistance. The views
+of release 1.0 read 0.40 to 0.48 ns better than their block at slow
+(``runs/18``), so with either set you must allow for the difference in the
+chip's timing.
 
 When a group reads differently, ``scripts/view_terms.tcl`` splits the
 difference of its worst path into terms: derate, uncertainty, the reference

@@ -22,8 +22,9 @@ a resized cell (``runs/18``).
 The flow after release 1.0 lets the tree builder meet the fanout limit and
 the clock slew, delays the early leaves and places decap cells before the
 route (``runs/20``), and writes timing views that read back within 0.05 ns of
-the block (``runs/21``). It has not yet been routed to a database or signed
-off.
+the block on a database without a route (``runs/21``). Routed and repaired,
+it failed sign-off on the clock slew at typical, and its views read up to
+0.071 ns better than the block (``runs/22``).
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,12 @@ off.
      -
      -
      -
+   * - 22-routed-balanced-tree
+     - Record the balanced tree, decap and global route of the current flow
+     - detailed route, three ECO rounds, views, sign-off run (SIGNOFF FAIL on clock slew at typical, 162 pins), own checks (views read-back fails by 0.071 ns)
+     - -0.277 at global route; -1.030 routed; -0.085, +0.033, +0.033 after ECO rounds 1 to 3; +0.033 sign-off
+     - -1.270 at global route; -9.200 routed; 0 sign-off
+     - +0.050 (fast) func and shift
+     - 0
+     - 64 router markers and 33 antenna nets after the route; 0 and 0 after the ECO; sign-off routing, DRC and LVS clean
+     - 1,383,562 (91,647 cells)

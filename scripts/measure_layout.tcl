@@ -75,6 +75,31 @@ foreach inst [$block getInsts] {
     incr cells
 }
 
+# Add up the decap cells and the plain fill
+# Their capacitance is each cell's at 1.2 V and typical, as flow/route.tcl places them. The share counts
+# the decap cells against all the sites that decap and fill take, that is the sites left free by the logic.
+set decap_farads {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}
+set decap_area 0.0
+set decap_count 0
+set decap_ff 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getArea] / double($dbu * $dbu)}]
+    if {[regexp {^sg13g2_decap_} $name]} {
+        set index [lsearch -exact $decap_farads $name]
+        if {$index < 0} {
+            error "measure: decap cell $name has no capacitance here"
+        }
+        set decap_area [expr {$decap_area + $area}]
+        set decap_ff [expr {$decap_ff + [lindex $decap_farads [expr {$index + 1}]]}]
+        incr decap_count
+    } elseif {[regexp {^sg13g2_fill_} $name]} {
+        set fill_area [expr {$fill_area + $area}]
+    }
+}
+
 # Measure each clock's register latencies at each corner
 # Latencies are taken at the register clock pins, midway between early and late, as the port budgets count them.
 set_propagated_clock [all_clocks]
@@ -105,6 +130,13 @@ puts [format "measure: %-40s %12.0f um2" "SRAMs and halos inside the core" $bloc
 puts [format "measure: %-40s %12.0f um2" "free core" $free_area]
 puts [format "measure: %-40s %12.0f um2 in %d cells" "standard cells without fill" $cell_area $cells]
 puts [format "measure: %-40s %12.1f %%" "utilisation of the free core" [expr {100.0 * $cell_area / $free_area}]]
+puts [format "measure: %-40s %12.0f um2 in %d cells, %.3f nF" "decap cells" $decap_area $decap_count \
+    [expr {$decap_ff / 1e6}]]
+puts [format "measure: %-40s %12.0f um2" "plain fill" $fill_area]
+if {$decap_area + $fill_area > 0.0} {
+    puts [format "measure: %-40s %12.1f %%" "decap share of the sites left by the logic" \
+        [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
+}
 set rule "==========  ======  =========  ==============  ==============  ==============  =========="
 puts ""
 puts $rule

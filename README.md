@@ -26,25 +26,31 @@ project's own checks (scan shift, four-state reset, memory shapes, path
 margins, views read-back) passed. DRC density is not checked, and metal fill
 is left to the chip. The SRAMs are black boxes in DRC and LVS.
 
-The flow on main after release 1.0 has had no sign-off run yet, so it is not
-signed off. It changes the layout in three ways, recorded in `runs/20`:
+The flow on main after release 1.0 is not signed off. Its sign-off run
+(`runs/22`) failed on one check, clock slew at typical: 162 of 7,002 clock
+pins are over 150 ps, up to 414 ps. 144 of them sit behind the 18 kernel
+lanes' clock gates, which the flow now lets drive their eight registers
+directly. Every other check passed, with setup +0.033 ns at slow. The flow
+changes the layout in three ways (`runs/20`, `runs/22`):
 
-- The clock tree is balanced by the builder itself (fanout 8 and clock slew
-  met inside it) and early leaves are delayed, for a core_clk spread of
-  0.460 ns and a mean of 2.720 ns at slow on placement estimates, against
-  1.505 ns and 2.883 ns extracted at release 1.0. `make measure` holds the
-  extracted tree to 0.6 ns and 2.883 ns.
-- 1.38 nF of decap cells is placed before the detailed route. The route
-  then took 84 minutes and left 90 markers, and the stage stopped in the
-  fill, which the flow has since mended without a rerun.
-- Global-route repair aims 0.2 ns above zero. It reached -0.277 ns.
+- The clock tree is balanced by the builder itself and early leaves are
+  delayed. Extracted, the core_clk registers spread over 0.559 ns at slow
+  (mean 2.585 ns), against 1.505 ns (mean 2.883 ns) at release 1.0, and
+  `make measure` holds them to 0.6 ns and 2.883 ns.
+- 1.38 nF of decap cells is placed before the detailed route (1.371 nF
+  after the ECO, 75% of the sites that the logic leaves). The route then
+  took 5,676 s and the three ECO rounds 9,890 s, against 2,087 s and
+  3,541 s at release 1.0.
+- Global-route repair aims 0.2 ns above zero. It reached -0.277 ns, and
+  the routed extraction read -1.030 ns before the ECO.
 
-The timing models now carry the derate and count their constraints from the
-clock ports, and `make views-readback` holds every port group to within
-0.05 ns of the block's own timing (`runs/21`, on a database without a
-route). Dynamic IR drop is not judged by the sign-off run, which checks
-static drop only. The decap's droop figure in the specification is an
-estimate.
+The timing models carry the derate and count their constraints from the
+clock ports. On the routed layout `make views-readback` fails: the core_clk
+port groups read up to 0.071 ns better through the models than on the
+block at slow, because the models hold the clock port's long routed net as
+one lump of capacitance. Both items are listed in `signoff/pending`.
+Dynamic IR drop is not judged by the sign-off run, which checks static drop
+only. The decap's droop figure in the specification is an estimate.
 
 ## Targets and measured results
 
@@ -99,4 +105,5 @@ Build times vary from machine to machine and with the flow. In `runs/19`,
 `make signoff` of release 1.0 from an empty build folder took 3 h 1 min, 2 h
 16 min of it to the views, and that record gives each stage's time. Another
 machine of the same kind took 6 h 3 min for the same rebuild. With the decap
-cells of the current flow the detailed route takes longer (`runs/20`).
+cells of the current flow the detailed route and the ECO rounds took 4 h 19
+min together (`runs/22`).
