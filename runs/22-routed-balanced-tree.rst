@@ -265,8 +265,20 @@ slow (``clknet_6_59_0_core_clk_regs`` and
 ``clknet_4_3_0_u_router.g_stage[4].u_gate.gated_clk``).
 
 Every other check passed, among them slack 42 of 42 (setup +0.033 ns at
-slow), electrical 19 of 19, corners 12 of 12, routing, antenna, DRC and LVS,
-IR drop 2 of 2 and power 4 of 4. Since the run failed, ``make signoff``
+slow, hold +0.050 ns), electrical 19 of 19, corners 12 of 12, routing,
+antenna, DRC (4,890 s, the longest item) and LVS, IR drop 2 of 2 and power
+4 of 4. Power on the workload is 106.63 mW, of it 34.87 mW in the clock
+network and 39.74 mW in the SRAMs, against 93.67, 21.86 and 39.74 mW at
+release 1.0, so the clock network draws 13.0 mW more. Static drop is
+0.28% on VSS and 0.14% on VDD.
+
+::
+
+    SIGNOFF FAIL cec_engine (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv``. That file was put back to
+the record of release 1.0, which it holds for ``--release`` runs, because
+this run is not signed off. Since the run failed, ``make signoff``
 stopped before its own checks, which were run beside it with ``make -k``
 on the same build (figures above): measure, path margins, scan shift,
 four-state reset and memories passed and failed on their bad inputs as
@@ -299,5 +311,21 @@ router markers, antenna nets after the route      30, 38                  64, 33
 detailed route stage (s)                          2,087                   5,676
 ECO rounds 1, 2, 3 (s)                            2,191, 825, 525         6,783, 1,494, 1,613
 logic cells without fill, area (um2)              92,156, 1,350,552       91,647, 1,383,562
+power on the workload, clock network (mW)         93.67, 21.86            106.63, 34.87
+static drop, VDD / VSS                            0.22% / 0.14%           0.14% / 0.28%
 sign-off verdict                                  SIGNOFF PASS            SIGNOFF FAIL (clocks)
 ================================================  ======================  ======================
+
+Open and not done
+-----------------
+
+The clock slew at typical and the views read-back are listed in
+``signoff/pending``. Neither was repaired in this run. The clock slew needs a
+buffer between each small clock gate and its registers again, or an ECO
+stage that adds one on the routed database, and a clock-slew check at
+typical in the flow's own stages. The views need the clock port net's wire
+in the models' clock arcs. The gap from global route to the extraction
+(0.75 ns) is three times the margin that the repair at global route aims
+at, and the repair did not reach even that. ``signoff run --release`` was
+not run, since the run above failed. The views were not read back at
+typical and fast, and the term split was taken at slow only.
