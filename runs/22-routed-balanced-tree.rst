@@ -320,7 +320,17 @@ Open and not done
 -----------------
 
 The clock slew at typical and the views read-back are listed in
-``signoff/pending``. Neither was repaired in this run. The clock slew needs a
+``signoff/pending``. Neither was repaired in this run.
+
+The clock slew was visible before the route. Timed at typical with placement
+estimates, the clock-tree database of this flow has 231 of 7,128 clock pins
+over 150 ps, worst 0.440 ns on ``u_router.at_result[49]``. A copy of the
+clock-tree stage that keeps one of the builder's buffers under each gate of
+eight registers or fewer, placed at its registers, brought that to 87 pins,
+with the core_clk registers from 2.585 to 3.075 ns at slow (0.490 ns, against
+0.461 ns) and setup unchanged at -0.220 ns. The other 87 pins lie on 20 leaf
+nets of the router's gated trees, each of 4 to 7 registers spread over 615
+to 1,652 um behind an ``sg13g2_buf_16``. That copy is not in the flow. The clock slew needs a
 buffer between each small clock gate and its registers again, or an ECO
 stage that adds one on the routed database, and a clock-slew check at
 typical in the flow's own stages. The views need the clock port net's wire
