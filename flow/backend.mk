@@ -5,7 +5,7 @@ BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: stitch cts groute route eco2 eco3 final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
+.PHONY: stitch cts groute route eco2 eco3 clock eco4 final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
         xprop xprop-fails measure measure-fails layer-rc memories memories-fails
 
 # Scan chains on the legal placement
@@ -51,9 +51,16 @@ eco2: eco
 eco3: eco2
 	$(call eco_round,3,eco2,$(FLOW_DIR)/9_eco2.odb)
 
+# Clock slew at typical on the routed database, then a timing round on what it changed
+clock: eco3
+	$(call stage,clock,$(STAMPS)/eco3.sha256 $(BACKEND_INPUTS) flow/clock_slew.tcl,$(FLOW_DIR)/9_clock.odb,$(OPENROAD) flow/clock_slew.tcl)
+
+eco4: clock
+	$(call eco_round,4,clock,$(FLOW_DIR)/9_clock.odb)
+
 # Final database, netlist and parasitics for each corner
-final: eco3
-	$(call stage,final,$(STAMPS)/eco3.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
+final: eco4
+	$(call stage,final,$(STAMPS)/eco4.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
 
 # Layout with the kit's cell and SRAM layouts merged
 gds: final
