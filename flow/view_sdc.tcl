@@ -78,7 +78,7 @@ puts "view_sdc: wrote $sdc, $moved port delays resolved"
 # the model is timed as in the block's own timing.
 if {$mode eq "func"} {
     set model_sdc {}
-    set replaced 0
+    set driven {}
     foreach line $resolved {
         if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port_name]} {
             set port [get_ports $port_name]
@@ -88,17 +88,87 @@ if {$mode eq "func"} {
                         $edge $side [get_property $port slew_${side}_$edge] $port_name]
                 }
             }
-            incr replaced
+            lappend driven $port_name
             continue
         }
         lappend model_sdc $line
     }
-    if {$replaced == 0} {
+    if {![llength $driven]} {
         error "view_sdc: the $mode constraints have no set_driving_cell to replace"
     }
     set target $flow_dir/views_model_$corner.sdc
     set handle [open $target w]
     puts $handle [join $model_sdc \n]
     close $handle
-    puts "view_sdc: wrote $target, $replaced port drivers replaced by their transitions"
+    puts "view_sdc: wrote $target, [llength $driven] port drivers replaced by their transitions"
+}
+
+# Find the input loads
+# A chip driver sees an input pin of the model as one lumped capacitance, the whole net's, and drives
+# it more slowly than the routed net, whose resistance shields the far loads (0.07 ns on core_clk at
+# slow). Each load of a driven input is given the block's own arrival less that of the same driver
+# into the lump, and the block's own transition, for flow/views.tcl to put on the model's arcs.
+# Loads without an arrival, behind a constant or an unconstrained port, are left to the calculator.
+if {$mode eq "func"} {
+    set loads [dict create]
+    foreach port_name $driven {
+        set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict lappend loads $port_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+
+    # Measure the loads on the routed nets
+    set measured [dict create]
+    dict for {port_name pins} $loads {
+        foreach pin $pins {
+            set times [dict create]
+            set timed 1
+            foreach edge {rise fall} {
+                foreach side {min max} {
+                    set arrival [get_property [get_pins $pin] arrival_${side}_$edge]
+                    set timed [expr {$timed && abs($arrival) < 1e9}]
+                    dict set times $edge $side [list $arrival [get_property [get_pins $pin] slew_${side}_$edge]]
+                }
+            }
+            if {$timed} {
+                dict set measured $pin $times
+            }
+        }
+    }
+
+    # Lump each input net
+    # set_pi_model and set_elmore are OpenSTA commands, not SDC. They replace the extracted nets for
+    # the rest of this session, so nothing is written from the timing after them.
+    dict for {port_name pins} $loads {
+        set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+        set capacitance [sta::capacitance_sta_ui [$net capacitance [sta::cmd_scene] max]]
+        sta::set_pi_model $port_name 0 0 $capacitance
+        foreach pin $pins {
+            sta::set_elmore $port_name $pin 0
+        }
+    }
+
+    # Write the load delays and transitions
+    set target $flow_dir/views_inputs_$corner.csv
+    set handle [open $target w]
+    puts $handle "port,pin,edge,side,delay_ns,slew_ns"
+    dict for {port_name pins} $loads {
+        foreach pin $pins {
+            if {![dict exists $measured $pin]} {
+                continue
+            }
+            foreach edge {rise fall} {
+                foreach side {min max} {
+                    lassign [dict get $measured $pin $edge $side] arrival slew
+                    set delay [expr {$arrival - [get_property [get_pins $pin] arrival_${side}_$edge]}]
+                    puts $handle [format "%s,%s,%s,%s,%.5f,%.5f" $port_name $pin $edge $side $delay $slew]
+                }
+            }
+        }
+    }
+    close $handle
+    puts "view_sdc: wrote $target, [dict size $measured] loads of [dict size $loads] inputs"
 }

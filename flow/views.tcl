@@ -77,6 +77,59 @@ proc derate_arcs {early late late_source} {
     return $count
 }
 
+# Read the input loads from flow/view_sdc.tcl
+# Each wire from an input to a load carries the block's own arrival there less the port driver's
+# delay into the model's lumped pin, and each load keeps the block's own transition, so that the
+# driver and the model together time the port as the block does. The delays are already derated
+# and can be negative.
+set input_loads [dict create]
+set handle [open $flow_dir/views_inputs_$corner.csv]
+gets $handle
+while {[gets $handle line] >= 0} {
+    lassign [split $line ,] port pin edge side delay slew
+    dict set input_loads $port $pin $edge $side [list $delay $slew]
+}
+close $handle
+if {![dict size $input_loads]} {
+    error "views: $flow_dir/views_inputs_$corner.csv lists no input loads"
+}
+
+# Set the block's transitions at the input loads
+proc annotate_input_slews {input_loads late_source} {
+    dict for {port pins} $input_loads {
+        dict for {pin edges} $pins {
+            dict for {edge sides} $edges {
+                set_assigned_transition -$edge -min [lindex [dict get $sides min] 1] [get_pins $pin]
+                set_assigned_transition -$edge -max [lindex [dict get $sides $late_source] 1] [get_pins $pin]
+            }
+        }
+    }
+}
+
+# Set the input wires to their loads
+proc annotate_input_wires {input_loads late_source} {
+    set scene [sta::cmd_scene]
+    set count 0
+    dict for {port pins} $input_loads {
+        set edges [[lindex [[sta::get_port_pin [get_ports $port]] vertices] 0] out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            set pin [get_full_name [$edge to_pin]]
+            if {![dict exists $pins $pin]} {
+                continue
+            }
+            foreach arc [$edge timing_arcs] {
+                set sides [dict get $pins $pin [$arc to_edge_name]]
+                sta::set_arc_delay $edge $arc $scene min [sta::time_ui_sta [lindex [dict get $sides min] 0]]
+                sta::set_arc_delay $edge $arc $scene max [sta::time_ui_sta [lindex [dict get $sides $late_source] 0]]
+                incr count
+            }
+        }
+        $edges finish
+    }
+    return $count
+}
+
 # Fail on any delay that was left to the calculator
 proc check_annotation {report} {
     report_annotated_delay -cell -net > $report
@@ -158,14 +211,18 @@ set early [dict get $derate early]
 set late [dict get $derate late]
 set library_name ${design}_$corner_name($corner)
 set late_pass $flow_dir/views_${corner}_late.lib
+annotate_input_slews $input_loads max
 puts "views: [derate_arcs $early $late max] timing arcs derated"
+puts "views: [annotate_input_wires $input_loads max] input wire arcs set to the lumped pins"
 check_annotation $flow_dir/reports/views_${corner}_late_annotation.txt
 write_timing_model -library_name $library_name -cell_name $design $late_pass
 
 # Write the early pass for the clock-to-output arcs
 # Every output comes straight from a flip-flop, so its one path is both the longest and the shortest.
 sta::remove_delay_slew_annotations
+annotate_input_slews $input_loads min
 derate_arcs $early $early min
+annotate_input_wires $input_loads min
 check_annotation $flow_dir/reports/views_${corner}_early_annotation.txt
 set early_pass $flow_dir/views_${corner}_early.lib
 write_timing_model -library_name $library_name -cell_name $design $early_pass
