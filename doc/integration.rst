@@ -216,11 +216,16 @@ clock buffers each from the ECO, and sit 0.32 ns before the mean at slow.
 The flow after release 1.0 lets the tree builder meet the fanout limit and
 the clock slew itself, with buf_8 and buf_16 and the clock gates clustered by
 eight within 400 um, and then delays the leaves that come early. Routed and
-extracted, its core_clk registers spread from 2.386 to 2.944 ns at slow
-(mean 2.585 ns) and from 1.062 to 1.376 ns at fast (mean 1.149 ns), and
-axi_aclk's mean is 2.839 and 1.230 ns (``runs/22``). That layout is not
-signed off, because 162 of its clock pins are over the 150 ps clock slew at
-typical, and its views read up to 0.071 ns better than the block.
+extracted, that tree spread its core_clk registers from 2.386 to 2.944 ns at
+slow (``runs/22``), but 162 clock pins were over the 150 ps clock slew at
+typical: those of the kernel lanes' clock gates, which come in one size only,
+and those of router gated-tree leaves that reach registers up to 1,150 um
+from their buffer. A clock-slew stage on the routed database buffers them
+(``runs/23``). All clock pins are then within 115 ps at typical, and the
+core_clk registers spread from 2.391 to 3.259 ns at slow (mean 2.594 ns) and
+from 1.065 to 1.563 ns at fast (mean 1.153 ns). The latest are the router
+registers behind the new repeater chains, so the spread is over the 0.6 ns
+that the flow aims at. axi_aclk's mean is 2.839 and 1.230 ns.
 
 Resets
 ------
@@ -371,7 +376,9 @@ checkout took 2 h 16 min to the views on a machine of fifteen cores (14
 router threads), most of it in the detailed route (35 min) and the three ECO
 rounds (59 min), and ``make signoff`` added the own checks and the 42-minute
 sign-off run (``runs/19``). With the decap cells of the current flow the
-detailed route took 5,676 s and the three ECO rounds 9,890 s (``runs/22``).
+detailed route took 5,676 s and the three ECO rounds 9,890 s (``runs/22``),
+and the clock-slew stage and the fourth ECO round 2,739 s and 2,444 s
+(``runs/23``).
 ``make final`` writes the netlist and the SPEF files in ``build/flow`` and
 ``make gds`` the layout. ``make views`` then copies them and writes the LEF
 abstract, the timing models and the SDC files. ``make memories``,
@@ -444,7 +451,13 @@ which are tapped early. Their midpoint is therefore not the clock arrival at
 the port registers that the budgets count from.
 
 Input arcs are timed with the transition that ``sg13g2_buf_4`` gives at each
-pin, as in the block's own timing. Each clock-to-output table gives the
+pin, as in the block's own timing. Each input pin's capacitance is its whole
+routed net, and the wire from the pin to each load carries the block's own
+arrival there less what ``sg13g2_buf_4`` takes into that capacitance, so that
+this driver and the model together time the port as the block does. If your
+chip drives a port with another cell, part of the difference between the
+lumped pin and the routed net comes back (0.07 ns on ``core_clk`` at slow
+with ``sg13g2_buf_4``). Each clock-to-output table gives the
 block's own delay at 15 fF beyond the pin capacitance and follows the output
 buffer's table for other loads. Every output comes straight from a
 flip-flop, so its one path is both its shortest and its longest.
@@ -481,15 +494,13 @@ Typical is reported and not held to these limits. The comparison stands in
 ``make views-readback-fails`` makes the slow model's ``shot_in_*`` setup arcs
 0.2 ns more optimistic and passes only when the read-back fails on them.
 
-On release 1.0's clock-tree database every group read within 0.001 ns
-(``runs/21``). On the routed layout of the current flow the core_clk groups
-read up to 0.071 ns better through the models at slow, so the read-back
-fails there (``runs/22``). The clock port's routed net holds 0.185 pF over
-about 1 mm, and the models keep it as one lump on their clock pin, so a
-driver at the chip's side sees it without its wire resistance. The views
-of release 1.0 read 0.40 to 0.48 ns better than their block at slow
-(``runs/18``), so with either set you must allow for the difference in the
-chip's timing.
+On the routed layout of ``runs/23`` every group reads within 0.001 ns of
+the block at slow, typical and fast. The models of ``runs/22`` read up to
+0.071 ns better at slow, because they held the clock port's routed net as one
+lump on the clock pin and the port driver then added its delay on top of the
+wire delay already in the arcs. The views of release 1.0 read 0.40 to
+0.48 ns better than their block at slow (``runs/18``), so with those you
+must allow for the difference in the chip's timing.
 
 When a group reads differently, ``scripts/view_terms.tcl`` splits the
 difference of its worst path into terms: derate, uncertainty, the reference

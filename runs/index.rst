@@ -24,7 +24,10 @@ the clock slew, delays the early leaves and places decap cells before the
 route (``runs/20``), and writes timing views that read back within 0.05 ns of
 the block on a database without a route (``runs/21``). Routed and repaired,
 it failed sign-off on the clock slew at typical, and its views read up to
-0.071 ns better than the block (``runs/22``).
+0.071 ns better than the block (``runs/22``). A clock-slew stage on the routed
+database and a fourth ECO round met the clock slew, and the views now carry
+the block's own input arrivals and read back within 0.001 ns, but the
+repeaters spread the core_clk registers over 0.868 ns (``runs/23``).
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +239,12 @@ it failed sign-off on the clock slew at typical, and its views read up to
      - 0
      - 64 router markers and 33 antenna nets after the route; 0 and 0 after the ECO; sign-off routing, DRC and LVS clean
      - 1,383,562 (91,647 cells)
+   * - 23-clock-slew-and-views
+     - Buffer the clock nets whose pins exceed the slew at typical on the routed database, add a fourth ECO round, and put the block's input arrivals into the timing models
+     - clock-slew stage (a first trial stopped), ECO round 4, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (measure fails at 0.868 ns skew; views read-back within 0.001 ns)
+     - +0.033 before the clock stage; +0.034 after ECO round 4; +0.034 sign-off
+     - 0
+     - +0.050 (fast) func
+     - 0
+     - 0 router markers, 0 antenna nets after the clock stage and ECO round 4; sign-off routing, DRC and LVS clean
+     - 1,389,068 (91,837 cells)

@@ -26,29 +26,29 @@ project's own checks (scan shift, four-state reset, memory shapes, path
 margins, views read-back) passed. DRC density is not checked, and metal fill
 is left to the chip. The SRAMs are black boxes in DRC and LVS.
 
-The flow on main after release 1.0 is not signed off. Its sign-off run
-(`runs/22`) failed on one check, clock slew at typical: 162 of 7,002 clock
-pins are over 150 ps, up to 414 ps. 144 of them sit behind the 18 kernel
-lanes' clock gates, which the flow now lets drive their eight registers
-directly. Every other check passed, with setup +0.033 ns at slow. The flow
-changes the layout in three ways (`runs/20`, `runs/22`):
+The flow on main after release 1.0 gives SIGNOFF PASS (`runs/23`: setup
++0.034 ns, hold +0.050 ns, 107.62 mW), but it is not released, because one
+of the project's own checks fails. `runs/signoff.csv` holds that run's
+figures. The flow changes the layout in four ways (`runs/20`, `runs/22`, `runs/23`):
 
 - The clock tree is balanced by the builder itself and early leaves are
-  delayed. Extracted, the core_clk registers spread over 0.559 ns at slow
-  (mean 2.585 ns), against 1.505 ns (mean 2.883 ns) at release 1.0, and
-  `make measure` holds them to 0.6 ns and 2.883 ns.
-- 1.38 nF of decap cells is placed before the detailed route (1.371 nF
-  after the ECO, 75% of the sites that the logic leaves). The route then
-  took 5,676 s and the three ECO rounds 9,890 s, against 2,087 s and
-  3,541 s at release 1.0.
+  delayed. A clock-slew stage on the routed database then buffers the kernel
+  lanes' clock gates and repeats the router's long gated leaves, so that
+  every clock pin is within 115 ps at typical (150 ps allowed). Those
+  repeaters clock some router registers late: extracted, the core_clk
+  registers spread over 0.868 ns at slow (mean 2.594 ns), against 1.505 ns
+  (mean 2.883 ns) at release 1.0, and `make measure` fails its 0.6 ns bound.
+  This is listed in `signoff/pending`.
+- 1.38 nF of decap cells is placed before the detailed route (1.356 nF
+  after the ECO, 75% of the sites that the logic leaves).
 - Global-route repair aims 0.2 ns above zero. It reached -0.277 ns, and
-  the routed extraction read -1.030 ns before the ECO.
+  the routed extraction read -1.030 ns before the ECO, so the four ECO rounds
+  still do most of the closing (setup +0.034 ns after them).
+- The timing models hold the derate, count their constraints from the clock
+  ports and carry the block's own arrival at each input's loads. `make
+  views-readback` reads every port group within 0.001 ns of the block at
+  slow, typical and fast.
 
-The timing models carry the derate and count their constraints from the
-clock ports. On the routed layout `make views-readback` fails: the core_clk
-port groups read up to 0.071 ns better through the models than on the
-block at slow, because the models hold the clock port's long routed net as
-one lump of capacitance. Both items are listed in `signoff/pending`.
 Dynamic IR drop is not judged by the sign-off run, which checks static drop
 only. The decap's droop figure in the specification is an estimate.
 
@@ -106,4 +106,5 @@ Build times vary from machine to machine and with the flow. In `runs/19`,
 16 min of it to the views, and that record gives each stage's time. Another
 machine of the same kind took 6 h 3 min for the same rebuild. With the decap
 cells of the current flow the detailed route and the ECO rounds took 4 h 19
-min together (`runs/22`).
+min together (`runs/22`), and the clock-slew stage and a fourth ECO round
+another 86 min (`runs/23`).
