@@ -205,35 +205,102 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
+# The global router keeps no reserve for the few nets routed here: with the global-route stage's
+# reserve left out, 16 rather than 23 of the repeater nets of runs/23 were sent round congestion.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 global_route -start_incremental
 
-# Find the tree net that feeds a chain of repeaters
-# A chain is fed from a net higher up the tree by one buffer level less than it has stages, so that
-# the group's clock arrives about as before. The first repair, fed from the leaf nets themselves,
-# clocked the far registers up to 0.70 ns later at slow (u_router.at_result[58], 4 stages). The climb
-# stops below a clock gate and at a net that has no room under the fanout limit of 8.
-proc chain_source {net levels} {
-    for {set level 0} {$level < $levels} {incr level} {
+# Take the median register arrival and the median stage delay of the core_clk tree
+# Arrivals are those of this session: typical delays on the slow extraction, derated as in the
+# constraints. A repeater stage of up to 400 um took about 1.3 times a tree stage in runs/23 (0.20 to
+# 0.22 ns against 0.15 to 0.18 ns per tree level at slow).
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set register_target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set tree_stages {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+        continue
+    }
+    lappend tree_stages [expr {[driver_arrival $output] - [driver_arrival $input]}]
+}
+set tree_stages [lsort -real $tree_stages]
+set chain_stage [expr {1.3 * [lindex $tree_stages [expr {[llength $tree_stages] / 2}]]}]
+puts [format "clock_slew: %d core_clk registers, median arrival %.3f ns (%.3f to %.3f), repeater stage %.3f ns" \
+    [llength $register_arrivals] $register_target [lindex $register_arrivals 0] [lindex $register_arrivals end] \
+    $chain_stage]
+
+# List the nets that can feed a chain: the leaf and the tree nets above it
+# The list climbs through tree buffers and stops below a clock gate, whose one drive strength
+# (sg13g2_slgcp_1) must not take a chain.
+proc tree_ancestors {net} {
+    set nets [list $net]
+    while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set upper [[[$driver getInst] findITerm A] getNet]
-        if {$upper eq "NULL" || [llength [$upper getBTerms]] || [llength [$upper getITerms]] >= 9} {
+        if {$upper eq "NULL" || [llength [$upper getBTerms]]} {
+            break
+        }
+        set upper_driver [$upper getFirstOutput]
+        if {$upper_driver eq "NULL" || ![string match sg13g2_buf_* [[[$upper_driver getInst] getMaster] getName]]} {
             break
         }
         set net $upper
+        lappend nets $net
     }
-    return $net
+    return $nets
 }
 
-# Buffer each far group of loads, and repeat the wire to it
+# Insert a chain of buffers from a feeding net to load pins
+# The last point gets end_cell and drives the pins; repeaters stand at the points before it.
+proc insert_chain {source points pins end_cell} {
+    set cell $end_cell
+    foreach point [lreverse $points] {
+        lassign $point x y
+        incr ::added
+        insert_buffer -buffer_cell $cell -net [get_nets [$source getName]] -load_pins $pins \
+            -load_pins_on_diff_nets -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+            -buffer_name clock_slew_$::added -net_name clock_slew_net_$::added
+        set new_net [get_nets -of_objects [lindex $pins 0]]
+        [sta::sta_to_db_net $new_net] setSigType CLOCK
+        set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+        # insert_buffer puts a buffer of one load on that load's own net, whatever -net names.
+        set input [[sta::sta_to_db_inst $buffer] findITerm A]
+        if {[$input getNet] ne $source} {
+            $input disconnect
+            $input connect $source
+        }
+        set pins [get_pins -of_objects $buffer -filter "direction == input"]
+        set cell $::repeater_cell
+    }
+    return $pins
+}
+
+# Group the loads of each net, and buffer the groups next to clock gates
 # Loads are grouped round the one farthest from the driver. A group within the cluster radius of a
-# buffer driver stays on it. A group next to a clock gate gets a buffer of its own, because the
-# gates (sg13g2_slgcp_1) have one drive strength. Any other group gets a buffer at its centre and
-# repeaters back to the driver of the feeding net, no farther apart than the repeater spacing.
+# buffer driver stays on it. A group next to a clock gate gets a buffer of its own, because the gates
+# (sg13g2_slgcp_1) have one drive strength. The far groups are collected for the chains below.
 set added 0
 set climbed 0
+set far_groups {}
 foreach name $repair_nets {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -243,11 +310,19 @@ foreach name $repair_nets {
     lassign [$driver getAvgXY] ok driver_x driver_y
     set gate [string match *gcp* [[[$driver getInst] getMaster] getName]]
     set loads {}
+    set span 0.0
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
         lappend loads [list $pin $x $y]
+        set span [expr {max($span, (abs($x - $driver_x) + abs($y - $driver_y)) / $dbu)}]
     }
     set radius [expr {$cluster_radius * $dbu}]
+    # A gate whose registers all lie within twice the cluster radius drives one buffer for all of them:
+    # the six kernel gates that drove two buffers in runs/23 clocked their registers 0.15 ns after the
+    # twelve that drove one.
+    if {$gate && $span <= 2 * $cluster_radius} {
+        set radius [expr {4 * $cluster_radius * $dbu}]
+    }
     while {[llength $loads]} {
         set far [lindex [lsort -real -decreasing -index 3 [lmap load $loads {
             lassign $load pin x y
@@ -268,53 +343,123 @@ foreach name $repair_nets {
         set center_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
         set center_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
         set distance [expr {(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / $dbu}]
-        if {$distance <= $cluster_radius && !$gate} {
+        set pins [lmap load $group {lindex $load 0}]
+        if {$distance <= $cluster_radius} {
+            if {$gate} {
+                insert_chain $net [list [list $center_x $center_y]] $pins $group_cell
+                puts [format "clock_slew: net %s, %d loads %.0f um from the gate behind a buffer" \
+                    $name [llength $group] $distance]
+            }
             continue
         }
-
-        # Choose the feeding net and the stages from its driver
-        set source $net
-        set source_x $driver_x
-        set source_y $driver_y
-        set stages 1
-        if {$distance > $cluster_radius} {
-            set stages [expr {max(1, int(ceil($distance / $repeater_spacing)))}]
-            set source [chain_source $net [expr {$stages - 1}]]
-            if {$source ne $net} {
-                lassign [[$source getFirstOutput] getAvgXY] ok source_x source_y
-                set source_distance [expr {(abs($center_x - $source_x) + abs($center_y - $source_y)) / $dbu}]
-                set stages [expr {max(1, int(ceil($source_distance / $repeater_spacing)))}]
-                incr climbed
-            }
-        }
-
-        # Insert the group's buffer, then the repeaters from the far end back
-        set pins [lmap load $group {lindex $load 0}]
-        set cell $group_cell
-        set points [repeater_points $source_x $source_y $center_x $center_y $stages]
-        foreach point [lreverse $points] {
-            lassign $point x y
-            incr added
-            insert_buffer -buffer_cell $cell -net [get_nets [$source getName]] -load_pins $pins \
-                -load_pins_on_diff_nets -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-                -buffer_name clock_slew_$added -net_name clock_slew_net_$added
-            set new_net [get_nets -of_objects [lindex $pins 0]]
-            [sta::sta_to_db_net $new_net] setSigType CLOCK
-            set buffer [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
-            # insert_buffer puts a buffer of one load on that load's own net, whatever -net names.
-            set input [[sta::sta_to_db_inst $buffer] findITerm A]
-            if {[$input getNet] ne $source} {
-                $input disconnect
-                $input connect $source
-            }
-            set pins [get_pins -of_objects $buffer -filter "direction == input"]
-            set cell $repeater_cell
-        }
-        puts [format "clock_slew: net %s, %d loads %.0f um from the driver behind %d buffers from %s" \
-            $name [llength $group] $distance $stages [$source getName]]
+        lappend far_groups [list $pins $center_x $center_y $net $distance]
     }
 }
-puts "clock_slew: $added clock buffers added on [llength $repair_nets] nets, $climbed chains fed from higher up the tree"
+
+# Feed the far groups by shared chains
+# In runs/23 each far group had a chain of its own, fed one tree level less than it had stages: up
+# to five chains ran side by side to one corner, the global router sent 23 of their 153 nets round
+# the congested Metal2 to Metal5 (one hop of 288 um routed as 995 um, 0.45 ns at slow), and the 25
+# registers over 0.6 ns after the earliest all sat behind them. Here far groups of one gated tree
+# within the hub radius of each other share one chain: each group gets its buffer, and a hub buffer
+# at their centre drives the group buffers. The chain is fed from the tree net, among the nets above
+# all its groups that have room under the fanout limit of 8, whose predicted arrival (the net's own
+# plus a repeater stage for each buffer down to the registers) lies nearest the median register.
+set hub_radius 400.0
+set far_groups [lsort -real -decreasing -index 4 $far_groups]
+set assigned [dict create]
+set added_loads [dict create]
+set hubs 0
+set chain_records {}
+for {set i 0} {$i < [llength $far_groups]} {incr i} {
+    if {[dict exists $assigned $i]} {
+        continue
+    }
+    lassign [lindex $far_groups $i] pins center_x center_y net distance
+    set ancestors [tree_ancestors $net]
+    set cluster [list $i]
+    dict set assigned $i 1
+    for {set j [expr {$i + 1}]} {$j < [llength $far_groups] && [llength $cluster] < 8} {incr j} {
+        if {[dict exists $assigned $j]} {
+            continue
+        }
+        lassign [lindex $far_groups $j] other_pins other_x other_y other_net
+        if {(abs($other_x - $center_x) + abs($other_y - $center_y)) / $dbu > $hub_radius} {
+            continue
+        }
+        set other_ancestors [tree_ancestors $other_net]
+        set common {}
+        foreach candidate $ancestors {
+            if {$candidate in $other_ancestors} {
+                lappend common $candidate
+            }
+        }
+        if {![llength $common]} {
+            continue
+        }
+        set ancestors $common
+        lappend cluster $j
+        dict set assigned $j 1
+    }
+
+    # Place the group buffers of a shared chain; the hub stands at their centre
+    if {[llength $cluster] > 1} {
+        set end_pins {}
+        set end_x 0.0
+        set end_y 0.0
+        foreach k $cluster {
+            lassign [lindex $far_groups $k] group_pins group_x group_y group_net
+            lappend end_pins {*}[insert_chain $group_net [list [list $group_x $group_y]] $group_pins $group_cell]
+            set end_x [expr {$end_x + $group_x / [llength $cluster]}]
+            set end_y [expr {$end_y + $group_y / [llength $cluster]}]
+        }
+        set end_cell $repeater_cell
+        set below 1
+        incr hubs
+    } else {
+        set end_pins $pins
+        set end_x $center_x
+        set end_y $center_y
+        set end_cell $group_cell
+        set below 0
+    }
+
+    # Choose the feeding net by predicted arrival
+    set best ""
+    foreach candidate $ancestors {
+        set pending [expr {[dict exists $added_loads $candidate] ? [dict get $added_loads $candidate] : 0}]
+        if {$candidate ne $net && [llength [$candidate getITerms]] + $pending >= 9} {
+            continue
+        }
+        lassign [[$candidate getFirstOutput] getAvgXY] ok source_x source_y
+        set reach [expr {(abs($end_x - $source_x) + abs($end_y - $source_y)) / $dbu}]
+        set stages [expr {max(1, int(ceil($reach / $repeater_spacing)))}]
+        set predicted [expr {[driver_arrival $candidate] + ($stages + $below) * $chain_stage}]
+        # A chain late by some amount costs more than one early by as much: the hub and repeater nets
+        # can only come out longer than their pins' span, so a late prediction counts three times.
+        set error [expr {$predicted > $register_target ? 3 * ($predicted - $register_target) : $register_target - $predicted}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $candidate $error $stages $predicted $source_x $source_y]
+        }
+    }
+    lassign $best source error stages predicted source_x source_y
+    dict incr added_loads $source
+    if {$source ne $net} {
+        incr climbed
+    }
+    insert_chain $source [repeater_points $source_x $source_y $end_x $end_y $stages] $end_pins $end_cell
+    set loads 0
+    set chain_pins {}
+    foreach k $cluster {
+        incr loads [llength [lindex $far_groups $k 0]]
+        lappend chain_pins {*}[lindex $far_groups $k 0]
+    }
+    lappend chain_records [list $chain_pins $predicted [$source getName]]
+    puts [format "clock_slew: %d loads in %d groups behind %d buffers%s from %s, predicted %.3f ns against %.3f" \
+        $loads [llength $cluster] [expr {$stages + $below}] [expr {$below ? " and a hub" : ""}] \
+        [$source getName] $predicted $register_target]
+}
+puts "clock_slew: $added clock buffers added on [llength $repair_nets] nets, $hubs shared chains, $climbed chains fed from higher up the tree"
 
 # Legalise only the new cells
 set locked {}
@@ -429,6 +574,29 @@ extract_parasitics -ext_model_file $rules
 write_spef $flow_dir/clock_after_typical.spef
 read_spef $flow_dir/clock_after_typical.spef
 set left [report_clock_slew "repaired, typical extraction" $slew_limit]
+
+# Compare each chain's predicted arrival with the extraction
+proc report_chains {label} {
+    foreach record $::chain_records {
+        lassign $record pins predicted source
+        set worst 0.0
+        foreach pin $pins {
+            set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+        }
+        puts [format "clock_slew: %s, chain from %s to %d registers, predicted %.3f ns, timed %.3f ns" \
+            $label $source [llength $pins] $predicted $worst]
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock_slew: %s, core_clk registers at typical %.3f to %.3f ns, %.3f apart" \
+        $label [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+report_chains "typical extraction"
 if {[llength $left]} {
     puts "clock_slew: WARNING clock slew over the limit on [llength $left] nets: [lrange $left 0 9]"
 }
