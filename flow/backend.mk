@@ -5,7 +5,7 @@ BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: stitch cts groute route eco2 eco3 clock eco4 final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
+.PHONY: stitch cts groute route eco2 eco3 clock eco4 eco5 final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
         xprop xprop-fails measure measure-fails layer-rc memories memories-fails
 
 # Scan chains on the legal placement
@@ -58,9 +58,15 @@ clock: eco3
 eco4: clock
 	$(call eco_round,4,clock,$(FLOW_DIR)/9_clock.odb)
 
+# A fifth round mends what the hold buffers of the fourth cost in slew: in runs/24 one of them, on the
+# long net of u_router.at_result[56], took five pins to 0.805 ns at slow (0.75 allowed), which the
+# fourth round, checking slew before its hold repair, did not see.
+eco5: eco4
+	$(call eco_round,5,eco4,$(FLOW_DIR)/9_eco4.odb)
+
 # Final database, netlist and parasitics for each corner
-final: eco4
-	$(call stage,final,$(STAMPS)/eco4.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
+final: eco5
+	$(call stage,final,$(STAMPS)/eco5.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
 
 # Layout with the kit's cell and SRAM layouts merged
 gds: final
