@@ -221,11 +221,14 @@ slow (``runs/22``), but 162 clock pins were over the 150 ps clock slew at
 typical: those of the kernel lanes' clock gates, which come in one size only,
 and those of router gated-tree leaves that reach registers up to 1,150 um
 from their buffer. A clock-slew stage on the routed database buffers them
-(``runs/23``). All clock pins are then within 115 ps at typical, and the
-core_clk registers spread from 2.391 to 3.259 ns at slow (mean 2.594 ns) and
-from 1.065 to 1.563 ns at fast (mean 1.153 ns). The latest are the router
-registers behind the new repeater chains, so the spread is over the 0.6 ns
-that the flow aims at. axi_aclk's mean is 2.839 and 1.230 ns.
+(``runs/23``, ``runs/24``): each small clock gate drives one buffer for all its
+registers, and far register groups of one gated tree share a repeater chain
+and a hub buffer, fed from the tree net whose predicted arrival lies nearest
+the median register. All clock pins are then within 115 ps at typical, and
+the core_clk registers spread from 2.388 to 2.964 ns at slow (0.576 ns, mean
+2.607 ns) and from 1.070 to 1.387 ns at fast (mean 1.158 ns), within the
+0.6 ns that the flow aims at (``runs/24``). axi_aclk's mean is 2.839 and
+1.230 ns.
 
 Resets
 ------
@@ -377,8 +380,8 @@ router threads), most of it in the detailed route (35 min) and the three ECO
 rounds (59 min), and ``make signoff`` added the own checks and the 42-minute
 sign-off run (``runs/19``). With the decap cells of the current flow the
 detailed route took 5,676 s and the three ECO rounds 9,890 s (``runs/22``),
-and the clock-slew stage and the fourth ECO round 2,739 s and 2,444 s
-(``runs/23``).
+and the clock-slew stage and the fourth and fifth ECO rounds 1,204 s,
+1,522 s and 1,544 s (``runs/24``).
 ``make final`` writes the netlist and the SPEF files in ``build/flow`` and
 ``make gds`` the layout. ``make views`` then copies them and writes the LEF
 abstract, the timing models and the SDC files. ``make memories``,
@@ -494,7 +497,7 @@ Typical is reported and not held to these limits. The comparison stands in
 ``make views-readback-fails`` makes the slow model's ``shot_in_*`` setup arcs
 0.2 ns more optimistic and passes only when the read-back fails on them.
 
-On the routed layout of ``runs/23`` every group reads within 0.001 ns of
+On the routed layouts of ``runs/23`` and ``runs/24`` every group reads within 0.001 ns of
 the block at slow, typical and fast. The models of ``runs/22`` read up to
 0.071 ns better at slow, because they held the clock port's routed net as one
 lump on the clock pin and the port driver then added its delay on top of the

@@ -27,7 +27,11 @@ it failed sign-off on the clock slew at typical, and its views read up to
 0.071 ns better than the block (``runs/22``). A clock-slew stage on the routed
 database and a fourth ECO round met the clock slew, and the views now carry
 the block's own input arrivals and read back within 0.001 ns, but the
-repeaters spread the core_clk registers over 0.868 ns (``runs/23``).
+repeaters spread the core_clk registers over 0.868 ns (``runs/23``). Far
+register groups then shared repeater chains fed from the tree net of nearest
+predicted arrival, the spread came to 0.576 ns, and a fifth ECO round mended
+the slew that the fourth round's hold buffers cost; that layout signs off
+(``runs/24``).
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +252,12 @@ repeaters spread the core_clk registers over 0.868 ns (``runs/23``).
      - 0
      - 0 router markers, 0 antenna nets after the clock stage and ECO round 4; sign-off routing, DRC and LVS clean
      - 1,389,068 (91,837 cells)
+   * - 24-shared-clock-chains
+     - Feed the clock-slew stage's far register groups by shared chains chosen by predicted arrival
+     - clock-slew stage, ECO round 4, a sign-off run stopped after failing slew at slow (5 pins, 0.805 ns), ECO round 5, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (all pass; measure at 0.576 ns skew; views read-back within 0.001 ns)
+     - +0.033 before the clock stage; +0.035 after ECO rounds 4 and 5; +0.035 sign-off
+     - 0
+     - +0.051 (fast) func and shift
+     - 0
+     - 0 router markers, 0 antenna nets after the clock stage and ECO rounds 4 and 5; sign-off routing, DRC and LVS clean
+     - 1,389,299 (91,885 cells)
