@@ -259,6 +259,22 @@ skew). ``make views`` took 707 s. The read-back and path margins at slow:
     path_margins: table round trip to selected_factor              setup    0.039
     path_margins: setup WNS                                        setup    0.035  u_router.g_stage[0].entering[37]$_DFF_PN0_/Q -> u_bank_1/u_sram.u_macro/A_ADDR[5]
 
+``signoff run signoff/cec_engine.toml -j 8 --release --out
+build/signoff_release`` then ran on the same build (the command refuses
+``--record`` and ``--release`` in one run):
+
+::
+
+    PASS  drc          3 of 3 items passed, 2009 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cec_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This layout is release 1.1 (``f6cd800``). The kit's extra DRC rules, which
+the release run leaves out, ran in the ``--record`` run above (862 rules,
+with no note leaving any out) and passed.
+
 Release 1.0 and this layout
 ---------------------------
 

@@ -31,7 +31,7 @@ repeaters spread the core_clk registers over 0.868 ns (``runs/23``). Far
 register groups then shared repeater chains fed from the tree net of nearest
 predicted arrival, the spread came to 0.576 ns, and a fifth ECO round mended
 the slew that the fourth round's hold buffers cost; that layout signs off
-(``runs/24``).
+with ``--release`` and is release 1.1, commit ``f6cd800`` (``runs/24``).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ the slew that the fourth round's hold buffers cost; that layout signs off
      - 1,389,068 (91,837 cells)
    * - 24-shared-clock-chains
      - Feed the clock-slew stage's far register groups by shared chains chosen by predicted arrival
-     - clock-slew stage, ECO round 4, a sign-off run stopped after failing slew at slow (5 pins, 0.805 ns), ECO round 5, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (all pass; measure at 0.576 ns skew; views read-back within 0.001 ns)
+     - clock-slew stage, ECO round 4, a sign-off run stopped after failing slew at slow (5 pins, 0.805 ns), ECO round 5, final, views, sign-off run (SIGNOFF PASS, 29 passed) and --release run (SIGNOFF PASS, 30 passed): release 1.1, own checks (all pass; measure at 0.576 ns skew; views read-back within 0.001 ns)
      - +0.033 before the clock stage; +0.035 after ECO rounds 4 and 5; +0.035 sign-off
      - 0
      - +0.051 (fast) func and shift

@@ -18,15 +18,18 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 | Release | Commit | Sign-off | Setup, hold | Clock skew at slow | Power | Runs |
 |---|---|---|---|---|---|---|
 | 1.0 | `b05e785` | SIGNOFF PASS from `make signoff` and with `--release`, both modes, every corner | +0.044 ns, +0.027 ns | 1.505 ns | 93.67 mW | `runs/18`, `runs/19` |
+| 1.1 | `f6cd800` | SIGNOFF PASS with `--record` and with `--release` on the same build, both modes, every corner; own checks pass | +0.035 ns, +0.051 ns | 0.576 ns | 107.13 mW | `runs/24` |
 
 ## Status
 
-The layout of main's flow at `f6cd800` gives SIGNOFF PASS in both modes and
+Release 1.1 is the signed-off release. The layout of main's flow at
+`f6cd800` gives SIGNOFF PASS in both modes and
 every corner (`runs/24`), and the project's own checks pass: scan shift,
 four-state reset, memory shapes, path margins, views read-back and the
 clock-tree bound, each also seen failing on a bad input. `runs/signoff.csv`
-holds that run's figures. It is not yet named a release: `signoff run --release` on the same build had
-not ended at this commit, and release 1.0 remains the released commit. Against release 1.0:
+holds that run's figures, and `signoff run --release` passed on the same
+build (30 passed). That layout is release 1.1; later commits change only
+documents and `runs/`. Against release 1.0:
 
 - The tree builder meets the fanout limit and the clock slew itself, and a
   clock-slew stage on the routed database buffers the kernel lanes' clock
