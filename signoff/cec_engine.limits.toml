@@ -3,8 +3,9 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
 
+# The block's share of the 3% per rail, which it shares with the chip's grid
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
