@@ -21,6 +21,7 @@ module axi_lite_slave (
   input  logic        s_axi_rready,
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
+  output logic        link_up,
   output logic        request_toggle,
   output logic        request_write,
   output logic [7:0]  request_address,
@@ -38,43 +39,86 @@ module axi_lite_slave (
     IDLE,
     WRITE_ADDRESS,
     READ_ADDRESS,
+    CONFIRM,
     WAIT_CORE,
+    SETTLE,
+    CHECK,
     RESPOND
   } state_t;
 
-  state_t state;
-  logic   write_ready;
-  logic   read_ready;
-  logic   link_up;
-  logic   acknowledge_seen;
-  logic   acknowledge_event;
+  state_t      state;
+  logic        write_ready;
+  logic        read_ready;
+  logic        acknowledge_seen;
+  logic        acknowledge_event;
+  logic        answer_error;
+  logic [31:0] answer_rdata;
 
   // AWREADY and WREADY come from one flop, so they are always high together
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign s_axi_arready = read_ready;
 
-  // Observe the core side
-  // link_up is the only flop that samples the handshake reset for the
-  // transaction state, so the SLVERR decision is taken once.
-  assign acknowledge_event = acknowledge_toggle != acknowledge_seen;
-
+  // Ready pulses
+  // The handshake reset clears them at once, so no ready is high while
+  // either domain is in reset. The state machine never reads them.
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
-      acknowledge_seen <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
     end else begin
-      acknowledge_seen <= acknowledge_toggle;
+      write_ready <= state == IDLE && link_up && s_axi_awvalid && s_axi_wvalid;
+      read_ready <= state == IDLE && link_up && !(s_axi_awvalid && s_axi_wvalid) && s_axi_arvalid;
     end
   end
 
-  // Send a request
-  // The toggle sits in the handshake reset domain, so a reset of either
-  // domain clears it together with the core's copy.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  // Link state
+  // link_up is the only flop that samples the handshake reset. Every decision
+  // of this port and of the core's end of the handshake is taken from it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= handshake_rst_n;
+    end
+  end
+
+  // Request toggle and fields
+  // These have no asynchronous reset, so the core sees them change only at
+  // an edge, and a request that an AXI reset cuts off never reaches it half
+  // cleared. The toggle is cleared while the link is down.
+  always_ff @(posedge clk) begin
+    if (!link_up) begin
       request_toggle <= 1'b0;
     end else if (state == WRITE_ADDRESS || state == READ_ADDRESS) begin
       request_toggle <= !request_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WRITE_ADDRESS) begin
+      request_write <= 1'b1;
+      request_address <= s_axi_awaddr[9:2];
+      request_wdata <= s_axi_wdata;
+      request_wstrb <= s_axi_wstrb;
+    end
+    if (state == READ_ADDRESS) begin
+      request_write <= 1'b0;
+      request_address <= s_axi_araddr[9:2];
+    end
+  end
+
+  // Observe the core side
+  // A core reset clears the core's answer flops at any point of the cycle, so
+  // an answer is captured first and only given once link_up, sampled an edge
+  // after the capture, shows that no reset came before it.
+  assign acknowledge_event = acknowledge_toggle != acknowledge_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_seen <= 1'b0;
+    end else begin
+      acknowledge_seen <= acknowledge_toggle;
     end
   end
 
@@ -82,61 +126,68 @@ module axi_lite_slave (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
-      link_up <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_wdata <= '0;
-      request_wstrb <= '0;
+      answer_error <= 1'b0;
+      answer_rdata <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESPONSE_OKAY;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESPONSE_OKAY;
     end else begin
-      link_up <= handshake_rst_n;
       case (state)
         IDLE: begin
-          if (handshake_rst_n && s_axi_awvalid && s_axi_wvalid) begin
-            write_ready <= 1'b1;
+          if (link_up && s_axi_awvalid && s_axi_wvalid) begin
             state <= WRITE_ADDRESS;
-          end else if (handshake_rst_n && s_axi_arvalid) begin
-            read_ready <= 1'b1;
+          end else if (link_up && s_axi_arvalid) begin
             state <= READ_ADDRESS;
           end
         end
 
         // The ready pulse is high in this cycle, so the transfer happens at
-        // the edge that ends it.
-        WRITE_ADDRESS: begin
-          write_ready <= 1'b0;
-          request_write <= 1'b1;
-          request_address <= s_axi_awaddr[9:2];
-          request_wdata <= s_axi_wdata;
-          request_wstrb <= s_axi_wstrb;
-          state <= WAIT_CORE;
+        // the edge that ends it, unless the handshake reset took the ready.
+        WRITE_ADDRESS, READ_ADDRESS: begin
+          state <= CONFIRM;
         end
 
-        READ_ADDRESS: begin
-          read_ready <= 1'b0;
-          request_write <= 1'b0;
-          request_address <= s_axi_araddr[9:2];
-          state <= WAIT_CORE;
+        // link_up holds the handshake reset as it was at the transfer edge,
+        // which is also what cleared the ready
+        CONFIRM: begin
+          state <= link_up ? WAIT_CORE : IDLE;
         end
 
+        // Cut off by a reset: SLVERR with read data zero
         WAIT_CORE: begin
-          if (!link_up || acknowledge_event) begin
+          if (!link_up) begin
             if (request_write) begin
               s_axi_bvalid <= 1'b1;
-              s_axi_bresp <= (!link_up || acknowledge_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+              s_axi_bresp <= RESPONSE_SLVERR;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp <= (!link_up || acknowledge_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-              s_axi_rdata <= link_up ? acknowledge_rdata : '0;
+              s_axi_rresp <= RESPONSE_SLVERR;
+              s_axi_rdata <= '0;
             end
             state <= RESPOND;
+          end else if (acknowledge_event) begin
+            answer_error <= acknowledge_error;
+            answer_rdata <= acknowledge_rdata;
+            state <= SETTLE;
           end
+        end
+
+        SETTLE: begin
+          state <= CHECK;
+        end
+
+        CHECK: begin
+          if (request_write) begin
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp <= (!link_up || answer_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+          end else begin
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp <= (!link_up || answer_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+            s_axi_rdata <= link_up ? answer_rdata : '0;
+          end
+          state <= RESPOND;
         end
 
         RESPOND: begin

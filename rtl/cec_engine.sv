@@ -45,7 +45,6 @@ module cec_engine #(
   // Resets
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
-  logic core_handshake_rst_n;
   logic axi_handshake_rst_n;
   logic both_rst_n;
 
@@ -65,13 +64,6 @@ module cec_engine #(
     .rst_n_out (axi_rst_n_sync)
   );
 
-  cec_reset_sync u_core_handshake_reset (
-    .clk       (core_clk),
-    .rst_n_in  (both_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_handshake_rst_n)
-  );
-
   cec_reset_sync u_axi_handshake_reset (
     .clk       (axi_aclk),
     .rst_n_in  (both_rst_n),
@@ -80,6 +72,7 @@ module cec_engine #(
   );
 
   // Register access
+  logic        link_up;
   logic        request_toggle;
   logic        request_write;
   logic [7:0]  request_address;
@@ -110,6 +103,7 @@ module cec_engine #(
     .s_axi_rready       (s_axi_rready),
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
+    .link_up            (link_up),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -142,7 +136,7 @@ module cec_engine #(
   cec_registers u_registers (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sync),
-    .handshake_rst_n    (core_handshake_rst_n),
+    .link_up            (link_up),
     .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),

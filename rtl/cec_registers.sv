@@ -3,7 +3,7 @@
 module cec_registers (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            handshake_rst_n,
+  input  logic            link_up,
   input  logic            scan_en,
   input  logic            request_toggle,
   input  logic            request_write,
@@ -135,6 +135,13 @@ module cec_registers (
   assign write_value = (held_wdata[19:0] & byte_mask) | (read_value[19:0] & ~byte_mask);
 
   // Request handshake
+  // core_link is this domain's copy of the AXI side's link_up. It falls an
+  // edge after either reset is asserted, so an AXI reset alone ends a pause
+  // and clears this end of the handshake at an edge that every flop sees.
+  // The AXI side changes request_toggle only at its own edges, and a toggle
+  // that its reset clears is seen here one edge after core_link has fallen,
+  // so it is never answered.
+  logic core_link;
   logic request_seen;
   logic pending;
   logic clear_requested;
@@ -143,7 +150,7 @@ module cec_registers (
   logic respond;
   logic commit;
 
-  assign pending = request_seen != acknowledge_toggle;
+  assign pending = core_link && request_seen != acknowledge_toggle;
   assign clear_requested = select_control && held_wstrb[0] && held_wdata[0];
   assign pausing = held_write && (clear_requested || select_origin_x || select_origin_y || select_grid_shift
                                      || select_expiry_index || select_kernel_x || select_kernel_y || select_table);
@@ -151,8 +158,16 @@ module cec_registers (
   assign respond = pending && (!pausing || land);
   assign commit = respond && held_write;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_link <= 1'b0;
+    end else begin
+      core_link <= link_up;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_seen <= 1'b0;
       held_write <= 1'b0;
       held_address <= '0;
@@ -161,6 +176,10 @@ module cec_registers (
       acknowledge_toggle <= 1'b0;
       acknowledge_rdata <= '0;
       acknowledge_error <= 1'b0;
+      hold_request <= 1'b0;
+    end else if (!core_link) begin
+      request_seen <= 1'b0;
+      acknowledge_toggle <= 1'b0;
       hold_request <= 1'b0;
     end else begin
       request_seen <= request_toggle;
