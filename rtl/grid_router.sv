@@ -271,6 +271,7 @@ module grid_router #(
     logic [8:0]  word;
     logic        half;
     logic [19:0] charge;
+    logic        renews;
   } stage_t;
 
   stage_t stage [5];
@@ -316,6 +317,7 @@ module grid_router #(
   assign issued.word = {quotient_y, quotient_x[4:1]};
   assign issued.half = quotient_x[0];
   assign issued.charge = 20'(exposure >> 4);
+  assign issued.renews = history[2] && stage[1].in_grid && issue_inside && stage[1].x == issue_x && stage[1].y == issue_y;
 
   logic [4:0] stage_clk;
 
@@ -398,8 +400,16 @@ module grid_router #(
 
   assign centre_bank = 4'(at_product.phase_y) * 4'd3 + 4'(at_product.phase_x);
 
+  // A shot two read edges behind with the same centre takes this result
+  // through the forward and writes the cell itself, so this write is left
+  // out. Shots on one cell then leave their bank every other edge free, and
+  // the busy-run rule does not stop issue.
+  logic superseded;
+
+  assign superseded = history[2] && at_capture.renews;
+
   for (genvar bank = 0; bank < 9; bank++) begin : g_write
-    assign write_request[bank] = history[4] && at_product.in_grid && centre_bank == 4'(bank);
+    assign write_request[bank] = history[4] && at_product.in_grid && !superseded && centre_bank == 4'(bank);
   end
 
   assign request_word = at_product.word;

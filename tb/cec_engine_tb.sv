@@ -141,6 +141,7 @@ module cec_engine_tb;
     bit [63:0] seen;
     int epoch;
     int centre_bank;
+    int centre_cell;
   } shot_t;
 
   shot_t shots[$];
@@ -335,12 +336,25 @@ module cec_engine_tb;
     return cell_bank(column, row);
   endfunction
 
+  function automatic int centre_cell_of(bit [63:0] record);
+    int column;
+    int row;
+    registers.centre_cell(record, column, row);
+    if (column < 0) return -1;
+    return 96 * row + column;
+  endfunction
+
   function automatic void update_busy(longint c);
     int read_shot = issue_ring[(c - 1) % 32];
     int write_shot = issue_ring[(c - 6) % 32];
+    int renewing_shot = issue_ring[(c - 4) % 32];
+    bit renewed;
+
+    // A centre write is left out when the shot issued two edges later has the same centre cell
+    renewed = write_shot >= 0 && renewing_shot >= 0 && shots[renewing_shot].centre_cell == shots[write_shot].centre_cell;
     foreach (busy_run[b]) begin
       bit busy = read_shot >= 0;
-      if (write_shot >= 0 && shots[write_shot].centre_bank == b) busy = 1;
+      if (write_shot >= 0 && !renewed && shots[write_shot].centre_bank == b) busy = 1;
       busy_run[b] = busy ? busy_run[b] + 1 : 0;
     end
   endfunction
@@ -518,6 +532,7 @@ module cec_engine_tb;
         item.handover = -1;
         item.epoch = epochs.size() - 1;
         item.centre_bank = -1;
+        item.centre_cell = -1;
         shots.push_back(item);
       end
 
@@ -530,6 +545,7 @@ module cec_engine_tb;
         shots[k].issue_known = 1;
         shots[k].predicted = 1;
         shots[k].centre_bank = centre_bank_of(shots[k].record);
+        shots[k].centre_cell = centre_cell_of(shots[k].record);
         issue_ring[c % 32] = k;
         last_issue_cycle = c;
         next_issue++;
