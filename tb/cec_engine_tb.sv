@@ -405,9 +405,15 @@ module cec_engine_tb;
     advance_model();
   endfunction
 
+  // Core reset pulses that begin and end between two sample points
+  bit core_reset_pulse;
+
+  always @(negedge core_rst_n) core_reset_pulse = 1;
+
   // Per-cycle checker, at the end of every core cycle
   always @(sample_point) begin
     longint c;
+    bit core_reset_now;
     logic in_ready;
     logic out_valid;
     logic [63:0] out_data;
@@ -437,7 +443,9 @@ module cec_engine_tb;
       $finish;
     end
 
-    if (!core_rst_n) begin
+    core_reset_now = !core_rst_n || core_reset_pulse;
+    core_reset_pulse = 0;
+    if (core_reset_now) begin
       if (!core_in_reset) begin
         core_in_reset = 1;
         core_reset_begins(c);
@@ -747,7 +755,8 @@ module cec_engine_tb;
     end
     if (address[9:2] == 0 && strobe[0] && data[0]) clear_holds++;
     idle = next_handover == shots.size();
-    if (address_listed(address) && address_pauses(address)) begin
+    // A CONTROL write that starts no clear changes nothing in the model, so it has no window to resolve
+    if (address_listed(address) && address_pauses(address) && !(address[9:2] == 0 && !(strobe[0] && data[0]))) begin
       item = reg_events.size();
       reg_events.push_back('{address: address, data: data, strobe: strobe, low: idle ? shots.size() : next_handover,
                              high: -1, default: 0});
@@ -2205,6 +2214,533 @@ module cec_engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // reset_ready: AXI4-Lite ready signals around a core reset, engine idle
+
+  realtime core_fall_time;
+  realtime core_rise_time;
+  event raw_transferred;
+
+  // Stop 10 ps before the next axi_aclk rising edge
+  task automatic before_axi_edge();
+    @(sample_point);
+    while (axi_aclk !== 1'b0) @(sample_point);
+    #(period_ns / 4.0 - 0.01);
+  endtask
+
+  // Stop at the falling core_clk edge ahead of the next axi_aclk rising edge
+  task automatic before_axi_edge_negedge();
+    @(negedge core_clk);
+    while (axi_aclk !== 1'b0) @(negedge core_clk);
+  endtask
+
+  task automatic core_reset_for(int cycles);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    fork
+      begin
+        wait_cycles(cycles);
+        core_rst_n = 1;
+        core_rise_time = $realtime;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_core_reset(real width);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    #(width);
+    core_rst_n = 1;
+    core_rise_time = $realtime;
+  endtask
+
+  // One access driven by the testbench itself, watched at every axi_aclk edge
+  typedef struct {
+    int transfers;
+    int valids;
+    int responses;
+    int transfer_edge;
+    realtime transfer_time;
+    int valid_edge;
+    realtime valid_time;
+    int edges_after_fall;
+    bit [1:0] response;
+    bit [31:0] data;
+  } raw_access_t;
+
+  // Offer a write or read so that the ready can rise at the next axi_aclk edge (edge 0)
+  task automatic raw_start(input bit write, input bit [9:0] address, input bit [31:0] data);
+    before_axi_edge_negedge();
+    core_fall_time = -1;
+    core_rise_time = -1;
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+      fail("testbench: a ready is high before the access is offered");
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+    end
+  endtask
+
+  // Watch from edge `first` until the response has been taken and 20 more edges have passed
+  task automatic raw_watch(input string label, input bit write, input int first, input int limit, input bit low_at_first,
+                           output raw_access_t result);
+    bit valid_before = 0;
+    int quiet = -1;
+    int last = first + limit;
+    result.transfers = 0;
+    result.valids = 0;
+    result.responses = 0;
+    result.transfer_edge = -1;
+    result.transfer_time = -1;
+    result.valid_edge = -1;
+    result.valid_time = -1;
+    result.edges_after_fall = 0;
+    result.response = 2'bxx;
+    result.data = 0;
+    for (int e = first; e < last && quiet != 0; e++) begin
+      bit ready;
+      bit transfer;
+      bit valid;
+      bit taken;
+      realtime edge_time;
+      before_axi_edge();
+      edge_time = $realtime + 0.01;
+      ready = s_axi_awready || s_axi_wready || s_axi_arready;
+      if (write) begin
+        transfer = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+        valid = s_axi_bvalid;
+        taken = s_axi_bvalid && s_axi_bready;
+      end else begin
+        transfer = s_axi_arvalid && s_axi_arready;
+        valid = s_axi_rvalid;
+        taken = s_axi_rvalid && s_axi_rready;
+      end
+
+      // Ready levels around the reset
+      if (e == first && low_at_first && ready)
+        fail($sformatf("%s: a ready is high at axi_aclk edge %0d, the first edge after core_rst_n fell", label, e));
+      if (ready && (!core_rst_n || !axi_aresetn))
+        fail($sformatf("%s: a ready is high at axi_aclk edge %0d while a reset port is low", label, e));
+      if (core_fall_time >= 0 && edge_time > core_fall_time && result.valid_edge < 0) result.edges_after_fall++;
+
+      // Transfers and responses
+      if (transfer) begin
+        result.transfers++;
+        if (result.transfers > 1) fail($sformatf("%s: second transfer at axi_aclk edge %0d", label, e));
+        result.transfer_edge = e;
+        result.transfer_time = edge_time;
+        ->raw_transferred;
+      end
+      if (valid && !valid_before) begin
+        result.valids++;
+        if (result.transfers == 0) fail($sformatf("%s: response at axi_aclk edge %0d with no transfer", label, e));
+        if (result.valids > 1) fail($sformatf("%s: second response at axi_aclk edge %0d", label, e));
+        if (result.valid_edge < 0) begin
+          result.valid_edge = e;
+          result.valid_time = edge_time;
+        end
+      end
+      if (taken) begin
+        result.responses++;
+        result.response = write ? s_axi_bresp : s_axi_rresp;
+        result.data = write ? 0 : s_axi_rdata;
+        quiet = 20;
+      end else if (quiet > 0) begin
+        quiet--;
+      end
+      valid_before = valid && !taken;
+
+      // Drop the valid after its transfer and the ready after the response
+      @(negedge core_clk);
+      if (transfer) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+      end
+      if (taken) begin
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+      end
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    if (result.transfers == 0) fail($sformatf("%s: access not transferred within %0d axi_aclk edges", label, limit));
+    else if (result.responses == 0) fail($sformatf("%s: access transferred at axi_aclk edge %0d not answered by edge %0d", label, result.transfer_edge, last));
+  endtask
+
+  // One transfer and one response, OKAY, with the expected read data
+  function automatic void expect_served(string label, bit write, raw_access_t result, bit [31:0] data);
+    if (result.transfers != 1 || result.valids != 1 || result.responses != 1)
+      fail($sformatf("%s: %0d transfers, %0d responses, expected one of each", label, result.transfers, result.valids));
+    else if (result.response != RESP_OKAY)
+      fail($sformatf("%s: answered %0d, expected OKAY", label, result.response));
+    else if (!write && result.data !== data)
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", label, result.data, data));
+  endfunction
+
+  task automatic wait_engine_ready();
+    while (!epoch_live) @(negedge core_clk);
+  endtask
+
+  // Write KERNEL_X[0] or read GRID_SHIFT with a core reset placed by `shape`
+  // 0: 100 ps after the core_clk edge inside the ready cycle, for eight cycles
+  // 1: a 319 ps pulse at the same place
+  // 2: `offset` ns from the edge at which the ready would rise, for eight cycles
+  task automatic reset_ready_case(input string label, input bit write, input int shape, input real offset,
+                                  output raw_access_t result);
+    bit [9:0] address = write ? ADDR_KERNEL_X : ADDR_GRID_SHIFT;
+    bit [31:0] held_value = write ? 32'h456 : 32'd7;
+    bit [31:0] before_reset;
+
+    wait_engine_ready();
+    write_reg(address, held_value);
+    before_reset = registers.read_register(address);
+    raw_start(write, address, 32'h123);
+    if (shape == 2) begin
+      #(period_ns / 2.0 + offset);
+      core_reset_for(8);
+    end else begin
+      @(posedge core_clk);
+      @(posedge core_clk);
+      if ((write && !(s_axi_awready && s_axi_wready)) || (!write && !s_axi_arready))
+        fail($sformatf("testbench: %s: the ready did not rise at the edge after the access was offered", label));
+      #0.1;
+      if (shape == 0) core_reset_for(8);
+      else pulse_core_reset(0.319);
+    end
+    raw_watch(label, write, 1, 2000, 1, result);
+    if (core_rst_n !== 1'b1) fail($sformatf("testbench: %s: core_rst_n still low after the watch", label));
+    if (result.transfers != 1 || result.valids != 1 || result.responses != 1) begin
+      fail($sformatf("%s: %0d transfers, %0d responses, expected one of each", label, result.transfers, result.valids));
+    end else if (result.transfer_edge > 1 && result.transfer_time > core_rise_time) begin
+      // Held off by the readys, so served in full after the reset
+      expect_served(label, write, result, expected_read(address));
+      if (write) void'(registers.write_register(address, 32'h123, 4'hF));
+      note($sformatf("%s: held off, transferred at axi_aclk edge %0d and answered OKAY %0d edges later", label,
+                     result.transfer_edge, result.valid_edge - result.transfer_edge));
+    end else begin
+      // Taken around the reset: OKAY only if the response was valid before core_rst_n fell, else SLVERR
+      bit early = result.valid_time - 2 * period_ns < core_fall_time;
+      if (result.response == RESP_OKAY && !early)
+        fail($sformatf("%s: transferred around the core reset, answered OKAY after it, expected SLVERR", label));
+      else if (result.response == RESP_OKAY && !write && result.data !== before_reset)
+        fail($sformatf("%s: read 0x%08h before the core reset, expected 0x%08h", label, result.data, before_reset));
+      else if (result.response == RESP_SLVERR && result.data !== 0)
+        fail($sformatf("%s: SLVERR with read data 0x%08h", label, result.data));
+      else if (result.response != RESP_OKAY && result.response != RESP_SLVERR)
+        fail($sformatf("%s: response code %0d", label, result.response));
+      note($sformatf("%s: transferred at axi_aclk edge %0d, not held off by the core reset, answered %0d", label,
+                     result.transfer_edge, result.response));
+    end
+    wait_engine_ready();
+    check_reg(address);
+  endtask
+
+  task automatic run_reset_ready();
+    raw_access_t result;
+    real race_offsets[4] = '{-0.2, -0.1, -0.02, 0.02};
+
+    bring_up(RESET_TICK_PRESCALE);
+    write_reg(ADDR_GRID_SHIFT, 7);
+
+    // Response times on the idle engine, no reset
+    raw_start(1, ADDR_KERNEL_X, 32'h321);
+    raw_watch("idle write", 1, 0, 200, 0, result);
+    expect_served("idle write", 1, result, 0);
+    void'(registers.write_register(ADDR_KERNEL_X, 32'h321, 4'hF));
+    $display("FIGURE reset_ready_write_response_axi_cycles %0d", result.valid_edge - result.transfer_edge);
+    check_reg(ADDR_KERNEL_X);
+    raw_start(0, ADDR_GRID_SHIFT, 0);
+    raw_watch("idle read", 0, 0, 200, 0, result);
+    expect_served("idle read", 0, result, 7);
+    $display("FIGURE reset_ready_read_response_axi_cycles %0d", result.valid_edge - result.transfer_edge);
+
+    // W and R: core reset inside the ready cycle
+    reset_ready_case("W", 1, 0, 0, result);
+    if (result.transfer_edge > 1 && result.valid_edge >= 0)
+      $display("FIGURE reset_ready_held_write_response_axi_cycles %0d", result.valid_edge - result.transfer_edge);
+    reset_ready_case("R", 0, 0, 0, result);
+    if (result.transfer_edge > 1 && result.valid_edge >= 0)
+      $display("FIGURE reset_ready_held_read_response_axi_cycles %0d", result.valid_edge - result.transfer_edge);
+
+    // P: a core reset pulse shorter than a cycle
+    reset_ready_case("P", 0, 1, 0, result);
+
+    // E: core reset close to the edge at which the ready would rise
+    foreach (race_offsets[i]) begin
+      reset_ready_case($sformatf("E write %0.0f ps", 1000 * race_offsets[i]), 1, 2, race_offsets[i], result);
+      reset_ready_case($sformatf("E read %0.0f ps", 1000 * race_offsets[i]), 0, 2, race_offsets[i], result);
+    end
+
+    // Write waiting for the core behind a grid clear, cut off by a core reset
+    wait_engine_ready();
+    write_reg(ADDR_CONTROL, 1);
+    fork
+      begin
+        @(raw_transferred);
+        repeat (40) @(posedge axi_aclk);
+        #0.1;
+        core_reset_for(8);
+      end
+    join_none
+    raw_start(1, ADDR_KERNEL_X + 4, 32'h0AB);
+    raw_watch("cut write", 1, 0, 2000, 0, result);
+    if (result.transfers != 1 || result.valids != 1 || result.responses != 1 || result.response != RESP_SLVERR)
+      fail($sformatf("cut write: %0d transfers, %0d responses, answered %0d, expected one SLVERR", result.transfers,
+                     result.valids, result.response));
+    if (result.transfer_time > core_fall_time) fail("testbench: cut write transferred after the core reset");
+    $display("FIGURE reset_ready_cut_write_axi_edges %0d", result.edges_after_fall);
+    wait_engine_ready();
+    check_reg(ADDR_KERNEL_X + 4);
+
+    // Read cut off by a core reset 100 ps after its transfer
+    write_reg(ADDR_GRID_SHIFT, 7);
+    fork
+      begin
+        @(raw_transferred);
+        @(posedge axi_aclk);
+        #0.1;
+        core_reset_for(8);
+      end
+    join_none
+    raw_start(0, ADDR_GRID_SHIFT, 0);
+    raw_watch("cut read", 0, 0, 2000, 0, result);
+    if (result.transfers != 1 || result.valids != 1 || result.responses != 1 || result.response != RESP_SLVERR || result.data !== 0)
+      fail($sformatf("cut read: %0d transfers, %0d responses, answered %0d with 0x%08h, expected one SLVERR with zero",
+                     result.transfers, result.valids, result.response, result.data));
+    $display("FIGURE reset_ready_cut_read_axi_edges %0d", result.edges_after_fall);
+    wait_engine_ready();
+    check_reset_values();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // axi_reset_pause: AXI reset alone while a write is held in the handshake
+
+  // Write one of KERNEL_X[0], TICK_PRESCALE and CONTROL, and assert the AXI reset `offset` ns after the core_clk
+  // edge that lies `edges` edges after the transfer
+  task automatic pause_case(input int kind, input real offset, input int edges, output bit landed, output bit answered,
+                            output int entered);
+    bit [9:0] address = kind == 0 ? ADDR_KERNEL_X : (kind == 1 ? ADDR_TICK_PRESCALE : ADDR_CONTROL);
+    bit [31:0] old_value = registers.read_register(address);
+    bit [31:0] written;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit early;
+    int item = reg_events.size();
+    bit tracked;
+    longint transfer_cycle;
+    longint wait_start;
+    int handed;
+    int k;
+    landed = 0;
+    answered = 0;
+    entered = -1;
+
+    // Both byte lanes differ between the two values, so a mixed landing shows
+    case (kind)
+      0: written = old_value == 32'hFFFF_FFC4 ? 32'h0000_00A5 : 32'hFFFF_FFC4;
+      1: written = old_value == 32'h0000_FFFF ? 32'h0000_C3F0 : 32'h0000_FFFF;
+      default: written = 0;
+    endcase
+    background_done = 0;
+    fork
+      begin
+        axi_write(address, written, 4'hF, response, answered, early);
+        background_done = 1;
+      end
+    join_none
+
+    // Transfer edge, then the reset
+    wait_start = cyc;
+    @(sample_point);
+    while (!(axi_aclk === 1'b0 && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)) begin
+      if (cyc - wait_start > axi_timeout) begin
+        fail($sformatf("testbench: write to 0x%03h not transferred", address));
+        return;
+      end
+      @(sample_point);
+    end
+    @(posedge core_clk);
+    transfer_cycle = cyc - 1;
+    tracked = reg_events.size() > item;
+    repeat (edges) @(posedge core_clk);
+    #(offset);
+    assert_axi_reset(6);
+    while (!background_done) @(negedge core_clk);
+
+    // First access after the reset
+    if (kind == 2) begin
+      check_status(2'b00, 2'b01);
+      landed = 0;
+    end else begin
+      read_reg(address, data);
+      check_status(2'b00, 2'b01);
+      if (answered && response != RESP_OKAY) fail($sformatf("write of 0x%08h to 0x%03h answered %0d", written, address, response));
+      if (data === written) begin
+        landed = 1;
+        if (!answered) void'(registers.write_register(address, written, 4'hF));
+      end else if (data === old_value && !answered) begin
+        landed = 0;
+      end else begin
+        landed = 0;
+        fail($sformatf("0x%03h read 0x%08h after the AXI reset, old value 0x%08h, written 0x%08h", address, data, old_value, written));
+      end
+    end
+    if (tracked && !answered) begin
+      reg_events[item].landed = landed;
+      reg_events[item].landed_known = 1;
+    end
+
+    // Issue resumes
+    handed = next_handover;
+    wait_start = cyc;
+    while (next_handover < handed + 8) begin
+      @(negedge core_clk);
+      if (cyc - wait_start > 100) begin
+        fail($sformatf("no shot handed over in the 100 cycles after the AXI reset (0x%03h write)", address));
+        break;
+      end
+    end
+
+    // Edge at which the last shot ahead of the pause entered the output buffer, counted from the transfer
+    entered = -1;
+    k = next_handover - 1;
+    while (k > 0 && shots[k - 1].handover >= transfer_cycle) k--;
+    for (; k + 1 < next_handover; k++)
+      if (shots[k + 1].handover - shots[k].handover > INTERVAL) begin
+        entered = int'(shots[k].handover - 1 - transfer_cycle);
+        break;
+      end
+
+    // A pausing write lands after the last shot ahead of it has entered, so not before that edge
+    if (kind == 0 && landed && entered > edges)
+      fail($sformatf("KERNEL_X[0] write landed although axi_aresetn fell %0d edges after the transfer, before edge %0d at which the last shot ahead of it entered the output buffer",
+                     edges, entered));
+  endtask
+
+  task automatic run_axi_reset_pause();
+    real offsets[3] = '{1.3, 4.3, 7.9};
+    string names[3] = '{"kernel_x0", "tick_prescale", "control"};
+    int last_edge[3] = '{16, 6, 6};
+
+    // The tick stays at zero for the whole run, whichever prescaler is written
+    bring_up(65535);
+    program_working_set();
+    hot_block(30, 30, 6, 6);
+    charge_hot_cells(2);
+
+    // Every shot of the stream has a charged neighbour at position 0
+    hot_block(31, 31, 5, 5);
+
+    foreach (names[kind])
+      foreach (offsets[o]) begin
+        string outcome = "";
+        int first_landed = -1;
+        stream_start(1);
+        wait_cycles(30);
+        for (int edges = 0; edges <= last_edge[kind]; edges++) begin
+          bit landed;
+          bit answered;
+          int entered;
+          string result;
+          pause_case(kind, offsets[o], edges, landed, answered, entered);
+          if (kind == 2) result = "landing not observable";
+          else if (answered) result = "landed and answered before the reset";
+          else if (landed) result = "landed without a response";
+          else result = "dropped";
+          if (kind == 0) result = $sformatf("%s, the last shot ahead of the pause entered the output buffer at edge %0d", result, entered);
+          outcome = {outcome, kind == 2 ? "-" : (landed ? "L" : "D")};
+          if (landed && first_landed < 0) first_landed = edges;
+          note($sformatf("%s write, axi_aresetn fell %0.1f ns after core edge %0d after the transfer: %s", names[kind], offsets[o],
+                         edges, result));
+          wait_cycles(10);
+        end
+        stream_stop();
+        drain();
+        check_status(2'b10);
+        for (int word = 0; word < 128; word++)
+          if (address_listed(10'(4 * word)) && word != 1) check_reg(10'(4 * word));
+        note($sformatf("%s write, axi_aresetn %0.1f ns after core edges 0 to %0d after the transfer: %s (D dropped, L landed, - not observable)",
+                       names[kind], offsets[o], last_edge[kind], outcome));
+        if (kind != 2) $display("FIGURE axi_reset_pause_%s_%0dps_first_landing_edge %0d", names[kind], $rtoi(offsets[o] * 1000 + 0.5), first_landed);
+      end
+    if (cyc - epochs[0].start > 50000) fail("testbench: run longer than the written prescalers keep the tick at zero");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // dense: sustained rate on shots packed into one cell and on a raster fill
+
+  task automatic dense_run(input string name, input bit [63:0] plan[$]);
+    int first;
+    int last;
+    longint latency_max = 0;
+    real interval;
+
+    // Take the issue edges from the handovers, so that the figures rest on the ports alone
+    drain();
+    go_lost();
+    lost_holds++;
+    first = shots.size();
+    foreach (plan[i]) begin
+      offer(plan[i]);
+      wait_cycles(1);
+      if (i % 1000 == 999) note($sformatf("%0d %s shots offered", i + 1, name));
+    end
+    lost_holds--;
+    drain();
+    last = shots.size() - 1;
+
+    // Figures over the steady state
+    for (int k = first; k <= last; k++)
+      if (shots[k].handover - shots[k].accept > latency_max) latency_max = shots[k].handover - shots[k].accept;
+    interval = real'(shots[last - 50].handover - shots[first + 50].handover) / real'(last - first - 100);
+    $display("FIGURE dense_%s_interval_cycles %0.3f", name, interval);
+    $display("FIGURE dense_%s_latency_cycles %0d", name, latency_max);
+    if (interval > 2.0) fail($sformatf("%s: shot interval %0.3f cycles, more than 2.0", name, interval));
+    if (latency_max > 14) fail($sformatf("%s: latency %0d cycles, more than 14", name, latency_max));
+  endtask
+
+  task automatic run_dense();
+    int kernel_x[9];
+    int kernel_y[9];
+    bit [63:0] plan[$];
+
+    // Register reset values except the decay table, which reads zero and would zero every offset
+    // Entry 0 is below 1.0, so that a cell hit on every other edge settles well below saturation and every
+    // forwarded charge goes through a real multiply.
+    bring_up(RESET_TICK_PRESCALE);
+    for (int i = 0; i < RESET_EXPIRY_INDEX; i++) write_reg(ADDR_DECAY_TABLE + 10'(4 * i), 32'($rtoi(28672.0 * (0.93 ** i) + 0.5)));
+    foreach (kernel_x[k]) begin
+      kernel_x[k] = int'($urandom_range(128)) - 64;
+      kernel_y[k] = int'($urandom_range(128)) - 64;
+    end
+    program_kernels(kernel_x, kernel_y);
+
+    // Centres in cell (40, 40), W and H below 64 units
+    for (int i = 0; i < 2000; i++)
+      plan.push_back(make_record(40 * 1024 + $urandom_range(1023), 40 * 1024 + $urandom_range(1023), 1 + $urandom_range(62),
+                                 1 + $urandom_range(62), $urandom_range(255)));
+    dense_run("cell", plan);
+    plan.delete();
+
+    // Raster of 64 x 64 shots, 16 to a cell along X, twelve rows inside one cell row
+    for (int row = 0; row < 12; row++)
+      for (int i = 0; i < 192; i++)
+        plan.push_back(make_record(10 * 1024 + 64 * i, 20 * 1024 + 64 * row, 64, 64, 8 + $urandom_range(32)));
+    dense_run("raster", plan);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     core_rst_n = 1;
@@ -2274,7 +2810,7 @@ module cec_engine_tb;
     watchdog_cycles = 400000;
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "hazards", "edges", "backpressure", "registers", "aliasing", "decay",
-                            "core_reset", "axi_reset", "random"})) begin
+                            "core_reset", "axi_reset", "random", "reset_ready", "axi_reset_pause", "dense"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2302,64 +2838,88 @@ module cec_engine_tb;
     bus_noise = 32'h2545_f491 ^ (value * 32'h9e37_79b9);
   endfunction
 
+  // Exact match of the test name, because $test$plusargs also accepts a longer name that starts with it
+  function automatic bit selected(string name);
+    string value;
+    return $value$plusargs("test=%s", value) && value == name;
+  endfunction
+
   // One process for each test keeps every coroutine a moderate size
-  initial if ($test$plusargs("test=workload")) begin
+  initial if (selected("workload")) begin
     seed_process();
     run_workload();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=hazards")) begin
+  initial if (selected("hazards")) begin
     seed_process();
     run_hazards();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=edges")) begin
+  initial if (selected("edges")) begin
     seed_process();
     run_edges();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=backpressure")) begin
+  initial if (selected("backpressure")) begin
     seed_process();
     run_backpressure();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=registers")) begin
+  initial if (selected("registers")) begin
     seed_process();
     run_registers();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=aliasing")) begin
+  initial if (selected("aliasing")) begin
     seed_process();
     run_aliasing();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=decay")) begin
+  initial if (selected("decay")) begin
     seed_process();
     run_decay();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=core_reset")) begin
+  initial if (selected("core_reset")) begin
     seed_process();
     run_core_reset();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=axi_reset")) begin
+  initial if (selected("axi_reset")) begin
     seed_process();
     run_axi_reset();
     finish_run();
   end
 
-  initial if ($test$plusargs("test=random")) begin
+  initial if (selected("random")) begin
     seed_process();
     run_random();
+    finish_run();
+  end
+
+  initial if (selected("reset_ready")) begin
+    seed_process();
+    run_reset_ready();
+    finish_run();
+  end
+
+  initial if (selected("axi_reset_pause")) begin
+    seed_process();
+    run_axi_reset_pause();
+    finish_run();
+  end
+
+  initial if (selected("dense")) begin
+    seed_process();
+    run_dense();
     finish_run();
   end
 

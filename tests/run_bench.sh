@@ -20,6 +20,9 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=reset_ready"
+  "+test=axi_reset_pause"
+  "+test=dense"
 )
 
 # Build with the options of the sign-off bench check
