@@ -233,16 +233,27 @@ the core_clk registers spread from 2.388 to 2.964 ns at slow (0.576 ns, mean
 Resets
 ------
 
-``core_rst_n`` and ``axi_aresetn`` are active low and may be asserted at any
-time and independently. The assertion is asynchronous and reaches the block's
+``core_rst_n`` and ``axi_aresetn`` are active low and may be asserted
+independently. The assertion is asynchronous and reaches the block's
 synchronisers within one core_clk period. The release is synchronised inside
 the block through two stages, so the chip needs no synchroniser of its own.
+Each pulse must meet the minimum reset pulse width of the kit's flip-flops.
+
+``core_rst_n`` also clears the AXI4-Lite ready flip-flops at once, and the
+AXI4-Lite master must see them low at the next ``axi_aclk`` edge. At slow the
+readys fall up to 2.14 ns after ``core_rst_n`` falls at the pin (placement
+estimate, ``scripts/reset_paths.tcl`` on the placed database of
+``runs/25``), and the AXI4-Lite outputs leave 7.0 ns outside. Assert
+``core_rst_n`` no later than 8.0 ns after a rising edge of ``axi_aclk`` at
+the block pins, for example from a flip-flop on ``axi_aclk``. A fall later in
+the cycle can let the master take a transfer that the block has already
+dropped, and the master then waits for a response that never comes.
 
 After a core reset the block clears its charge grid, and ``shot_in_ready``
 rises 515 core cycles after ``core_rst_n`` is released. The AXI4-Lite ready
-signals stay low while either domain is in reset and until both handshake
-synchronisers have released. The specification gives what a reset of one
-domain alone does.
+signals stay low while either domain is in reset and can rise from the fourth
+``axi_aclk`` edge after the later reset port rises. The specification gives
+what a reset of one domain alone does.
 
 In functional operation hold ``test_mode`` and ``scan_en`` low. ``test_mode``
 bypasses every reset synchroniser.

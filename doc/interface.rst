@@ -132,9 +132,9 @@ without PROT. It handles one transaction at a time.
   high. ``s_axi_awready`` and ``s_axi_wready`` come from one flip-flop, so
   they are equal in every cycle, and are high for one cycle. The response follows when the write has been performed in the core
   (for a pausing register, after it has landed).
-* A read is accepted when ``s_axi_arvalid`` is high and no write is waiting.
-  When a write and a read are both waiting on an idle port, the write is taken
-  first.
+* A read is accepted when ``s_axi_arvalid`` is high and no write is waiting
+  (``s_axi_awvalid`` and ``s_axi_wvalid`` both high). When a write and a read
+  are both waiting on an idle port, the write is taken first.
 * The two low address bits are ignored. Byte lanes whose ``s_axi_wstrb`` bit
   is low are left unchanged.
 * ``OKAY`` (0) answers every access to a listed address. ``SLVERR`` (2)
@@ -143,7 +143,32 @@ without PROT. It handles one transaction at a time.
   never pauses issue.
 * A response that is already valid when a core reset asserts keeps its
   value until it is taken.
-* No ready signal is high while either domain is in reset.
+* No AXI4-Lite ready signal is high while either domain is in reset.
+
+The timing of an access is counted in ``core_clk`` edges from the
+``axi_aclk`` edge that transfers it (edge 0):
+
+* A read, or a write that does not pause issue, is performed at edge 2. A
+  read returns the values that hold between edges 1 and 2 (``STATUS``,
+  ``TICK``), and a new ``TICK_PRESCALE`` is compared from edge 3.
+* A pausing write stops issue from edge 3 (edge 2 may still issue). It lands
+  at edge 3 on an idle engine, and otherwise at the edge after the last
+  issued shot has entered the output buffer or at the edge after a running
+  clear ends, whichever is later. Issue may resume at the edge after the
+  landing.
+* A grid clear starts at its landing edge. ``STATUS.CLEAR_BUSY`` is high for
+  the 512 cycles that follow, and issue may resume from the 513th edge after
+  the start.
+* ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the third ``axi_aclk`` edge
+  after the edge at which the access is performed or lands. On an idle engine
+  that is four ``axi_aclk`` cycles after the transfer.
+* An access is cut off by a core reset when ``core_rst_n`` falls before the
+  ``axi_aclk`` edge ahead of the one at which its response would rise. It is
+  answered with SLVERR (read data zero) at the second or third ``axi_aclk``
+  edge after ``core_rst_n`` falls.
+* After a reset, the ready signals can be high from the fourth ``axi_aclk``
+  edge after the later of the two reset ports rises (the fifth when the rise
+  is too close to an edge for the first synchroniser stage).
 
 Registers
 ---------
@@ -167,7 +192,7 @@ OKAY. Kernel coefficients read back sign-extended to 32 bits.
      - W
      - 0 ``CLEAR``
      - 0
-     - yes
+     - yes, when it starts a clear
      - writing 1 (with ``s_axi_wstrb[0]`` high) starts a grid clear; reads
        as zero
    * - 0x004
@@ -277,8 +302,11 @@ Requests that meet
      - Shot state and registers are lost, the grid is cleared, an accepted
        AXI4-Lite access that is not yet answered gets SLVERR.
    * - AXI reset alone
-     - The transaction in progress is dropped without a response. Registers
-       and shots are untouched.
+     - The transaction in progress gets no response. A write that the core
+       performs or lands at the first ``core_clk`` edge after ``axi_aresetn``
+       falls still takes effect, one at the second edge may, and any later
+       one is dropped. A write takes effect whole or not at all. Shots are
+       untouched.
    * - Access in the first cycle after a reset ends
      - Held off by the ready signals until the logic behind the port is out
        of reset, then served normally.

@@ -45,10 +45,10 @@ synchroniser except the asynchronous assertion of a reset.
 
 Each domain has its own active-low reset (``core_rst_n``, ``axi_aresetn``). A
 reset is asserted asynchronously and released through a two-stage
-synchroniser in its own domain. The handshake between the two domains has a
-third reset, asserted while either reset port is low and released through a
-synchroniser in each domain. While ``test_mode`` is high, every synchroniser is
-bypassed and the reset port drives its flip-flops directly.
+synchroniser in its own domain. The register handshake has a third reset,
+asserted while either reset port is low and released through a synchroniser
+in the ``axi_aclk`` domain (see Resets). While ``test_mode`` is high, every
+synchroniser is bypassed and the reset port drives its flip-flops directly.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,10 @@ takes one is the shot's issue edge ``I``. Every bank samples the shot's read
 address at the read edge ``R = I + 1``, and the centre cell is written at
 ``R + 5``. Every issued shot reads all nine banks at its read edge, whether or
 not its cells lie in the grid. Only a shot whose centre is inside the grid
-makes a centre write.
+makes a centre write, and it leaves that write out when the shot issued two
+edges after it has the same centre cell. That shot takes the result through
+the forward (read distance 2) and writes the cell itself, so a run of shots on
+one cell at the 2-cycle interval writes the cell once, from its last shot.
 
 The engine issues at the edge that ends cycle ``c`` when all of the following
 hold in cycle ``c``:
@@ -298,9 +301,18 @@ hold in cycle ``c``:
 An edge is busy for a bank when it carries a shot read (any shot) or a centre
 write into that bank. A bank's busy run in cycle ``c`` is the number of
 consecutive busy edges for that bank that end with the edge that starts cycle
-``c`` (zero when that edge was free). Condition 6 only acts when one bank is
-the centre of nearly every shot for 30 edges, and then costs two issue edges.
-The random workloads of a mask pattern never meet it.
+``c`` (zero when that edge was free). Shots on one cell and fills that step
+through a cell leave their bank free edges, so they never meet condition 6.
+It acts when 15 or more shots in a row at the 2-cycle interval are centred in
+one bank and each shot's centre cell differs from the next one's, for example
+an array of contacts at a pitch of three cells in X and Y. Such a run reads
+the bank at every even edge and writes it at every odd edge, so a
+single-port bank has no edge left for the sweep, and condition 6 then takes
+two issue edges after every 15 shots or so. Issue falls below the service
+rate for as long as the run lasts (18 shots in 38 edges), and the latency of
+its shots grows by two cycles at each hold until the intake buffer fills.
+Choose ``GRID_SHIFT`` so that a regular array's pitch is not a multiple of
+three cells to avoid this.
 
 Pipeline
 ~~~~~~~~
@@ -369,7 +381,8 @@ shot must see the value that A wrote. The bank supplies it by read distance
    * - 5
      - never issued (condition 3)
    * - 6 or more
-     - the SRAM, which A wrote at R_A + 5
+     - the SRAM, which the last shot of A's run on the cell wrote at its
+       R + 5
 
 When several shots in flight have updated the same cell, B sees the latest of
 them. A shot that updates the other half of the same word, or another word of
@@ -430,22 +443,103 @@ A core reset alone (``core_rst_n`` low, ``axi_aresetn`` high):
   clear ends, and restarts the tick counter then (``shot_in_ready`` rises 515
   cycles after ``core_rst_n`` is released: two synchroniser edges, 512 clear
   edges and the ready flip-flop),
-* clears both ends of the register handshake, so the AXI4-Lite side accepts
-  no address or data until both domains are out of reset. A write or read that
-  the AXI4-Lite side has accepted and not yet answered is answered with
+* takes the AXI4-Lite readys low at once and keeps the register port from
+  accepting an address or data until both domains are out of reset. A write
+  or read that the port has accepted and not yet answered is answered with
   SLVERR (read data zero).
 
 An AXI reset alone (``axi_aresetn`` low, ``core_rst_n`` high):
 
 * returns the AXI4-Lite interface to idle and drops the transaction in
   progress without a response,
-* clears both ends of the register handshake, so a write that has not landed
-  in the core is dropped and a pause that it started ends,
+* clears the core's end of the register handshake at a ``core_clk`` edge, so
+  a write that has not landed in the core is dropped and a pause that it
+  started ends at that edge,
 * leaves the register file and the shot stream untouched.
 
 No port accepts a transfer while the logic behind it is in reset. The
-AXI4-Lite ready signals are low while either domain is in reset and until
-both handshake synchronisers have released.
+AXI4-Lite ready signals are low while either domain is in reset and until the
+handshake synchroniser has released and ``link_up`` has risen.
+
+Reset domains
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Clears asynchronously
+   * - core
+     - ``core_rst_n``, released by a synchroniser on ``core_clk``
+     - every ``core_clk`` flip-flop with a reset, including the core's end of
+       the register handshake (``core_link``, ``request_seen``, the held
+       request, ``acknowledge_toggle`` with its data and error, and
+       ``hold_request``)
+   * - AXI
+     - ``axi_aresetn``, released by a synchroniser on ``axi_aclk``
+     - the AXI4-Lite state, the response flip-flops, ``link_up``,
+       ``acknowledge_seen`` and the captured answer
+   * - handshake
+     - either port low, released by a synchroniser on ``axi_aclk``
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` only
+
+``request_toggle`` and the request fields have no reset. ``request_toggle`` is
+cleared at every ``axi_aclk`` edge while ``link_up`` is low, and the fields are
+loaded only at the edge that transfers an access.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset may fall at any point of a clock cycle, and flip-flops whose data
+depends on it can see it on different sides of an edge. Every crossing is
+therefore made so that one flip-flop decides:
+
+* The handshake reset clears the two ready flip-flops directly (one for
+  ``s_axi_awready`` and ``s_axi_wready``, one for ``s_axi_arready``), so no
+  AXI4-Lite ready is high after either reset port falls. The ready
+  flip-flops feed only the ready ports, and the state machine never reads
+  them.
+* ``link_up`` is the only flip-flop that samples the handshake reset. Every
+  decision of the AXI4-Lite side is taken from it. A transfer is confirmed by
+  ``link_up`` at the edge after it, which sampled the reset at the same edge
+  that the master sampled the ready, so an access whose ready the reset took
+  returns to idle without a response, and one that was transferred is
+  answered once.
+* The core's answer (``acknowledge_toggle``, its data and error) can be
+  cleared by a core reset at any point of the ``axi_aclk`` cycle. The
+  AXI4-Lite side captures it at one edge and answers two edges later, with
+  the value of ``link_up`` sampled at the edge in between. A core reset that
+  touched the captured answer fell before the capture, so ``link_up`` is then
+  low and the answer is replaced by SLVERR with read data zero, decided in
+  one place. ``acknowledge_seen`` copies ``acknowledge_toggle`` at every
+  ``axi_aclk`` edge, and only the state that waits for the core takes a
+  difference between the two as an answer, so a toggle that a core reset
+  cleared while the port was idle is never taken as one.
+* ``core_link`` samples ``link_up`` on ``core_clk``. ``link_up`` rises at an
+  ``axi_aclk`` edge, which is a timed path, and falls through the AXI reset's
+  asynchronous clear, so ``core_link`` falls at the first or the second
+  ``core_clk`` edge after ``axi_aresetn`` falls. It is the only core
+  flip-flop that sees that fall. While ``core_link`` is low the core
+  clears ``request_seen``, ``acknowledge_toggle`` and ``hold_request`` at an
+  edge and treats no request as pending. An AXI reset alone therefore ends a
+  pause, and stops commits and clear starts, at a ``core_clk`` edge that every
+  flip-flop of the intake, the router and the register file sees the same
+  way. ``issue``, the intake pop, the register write enables and
+  ``clear_active`` see no reset that is not their own.
+* The request toggle and fields change only at ``axi_aclk`` edges. A toggle
+  that an AXI reset clears changes one edge after ``link_up`` has fallen, and
+  the core sees it with ``core_link`` already low, so it is never served.
+* A write that is performed or lands at or before the edge at which
+  ``core_link`` falls still takes effect, with exactly the value that was
+  transferred, and gets no response. Any later one is dropped.
+
+A core reset falls on the block's pins at a time that the chip decides. Its
+path to the ready ports (through the handshake synchroniser's clear and the
+ready flip-flops' clear) and its path to ``link_up`` must both reach their
+ends before the ``axi_aclk`` edge that the master samples. The integration
+notes give the window in the ``axi_aclk`` cycle within which ``core_rst_n``
+must fall.
 
 Lanes
 -----
