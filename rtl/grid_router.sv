@@ -93,6 +93,7 @@ module grid_router #(
   logic                   read_valid;
   logic                   runs_clear;
   logic                   spacing_clear;
+  logic                   phase_clear;
   logic                   issue;
 
   always_comb begin
@@ -105,7 +106,14 @@ module grid_router #(
   end
 
   assign spacing_clear = history[INTERVAL-2:0] == '0;
-  assign issue = head_valid && spacing_clear && !history[4] && in_flight < 4'(CREDITS) && !hold_request && !clear_active && !clear_start && runs_clear;
+
+  // Keep the read phase at two-edge spacing
+  // An issue three edges after the last one moves the reads onto the centre
+  // write edges of the shots before it, and the write-edge rule (history[4])
+  // would then hold every later issue three edges apart while shots wait.
+  assign phase_clear = INTERVAL != 2 || !history[2];
+
+  assign issue = head_valid && spacing_clear && phase_clear && !history[4] && in_flight < 4'(CREDITS) && !hold_request && !clear_active && !clear_start && runs_clear;
   assign head_take = issue;
 
   always_ff @(posedge clk or negedge rst_n) begin

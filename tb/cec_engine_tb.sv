@@ -318,6 +318,7 @@ module cec_engine_tb;
     if (shots[next_issue].accept > c - 1) return 0;
     if (last_issue_cycle > c - INTERVAL) return 0;
     if (issue_ring[(c - 5) % 32] >= 0) return 0;
+    if (INTERVAL == 2 && issue_ring[(c - 3) % 32] >= 0) return 0;
     in_flight = next_issue - next_handover;
     if (in_flight >= 8) return 0;
     foreach (busy_run[b])
@@ -1414,7 +1415,8 @@ module cec_engine_tb;
     offer(second ^ 64'h5);
     pair_first.push_back(index);
     pair_second.push_back(index + 1);
-    pair_distance.push_back(distance == 5 ? 6 : distance);
+    // Two-edge spacing never reads at distance 3 or 5, so those pairs read one edge later
+    pair_distance.push_back(distance == 3 || distance == 5 ? distance + 1 : distance);
   endtask
 
   task automatic run_hazards();
@@ -2680,11 +2682,12 @@ module cec_engine_tb;
   //--------------------------------------------------------------------------
   // dense: sustained rate on shots packed into one cell and on a raster fill
 
-  task automatic dense_run(input string name, input bit [63:0] plan[$]);
+  task automatic dense_run(input string name, input bit [63:0] plan[$], input int late_every = 0);
     int first;
     int last;
     longint latency_max = 0;
     real interval;
+    real source_interval = late_every > 0 ? 2.0 + 3.0 / late_every : 2.0;
 
     // Take the issue edges from the handovers, so that the figures rest on the ports alone
     drain();
@@ -2692,6 +2695,9 @@ module cec_engine_tb;
     lost_holds++;
     first = shots.size();
     foreach (plan[i]) begin
+      // Leave one offer out of every late_every, then offer one shot a cycle late
+      if (late_every > 0 && i % late_every == late_every - 2) wait_cycles(2);
+      if (late_every > 0 && i % late_every == late_every - 1) wait_cycles(1);
       offer(plan[i]);
       wait_cycles(1);
       if (i % 1000 == 999) note($sformatf("%0d %s shots offered", i + 1, name));
@@ -2706,7 +2712,8 @@ module cec_engine_tb;
     interval = real'(shots[last - 50].handover - shots[first + 50].handover) / real'(last - first - 100);
     $display("FIGURE dense_%s_interval_cycles %0.3f", name, interval);
     $display("FIGURE dense_%s_latency_cycles %0d", name, latency_max);
-    if (interval > 2.0) fail($sformatf("%s: shot interval %0.3f cycles, more than 2.0", name, interval));
+    if (interval > source_interval + 0.01)
+      fail($sformatf("%s: shot interval %0.3f cycles, more than the %0.3f at which shots are offered", name, interval, source_interval));
     if (latency_max > 14) fail($sformatf("%s: latency %0d cycles, more than 14", name, latency_max));
   endtask
 
@@ -2738,6 +2745,13 @@ module cec_engine_tb;
       for (int i = 0; i < 192; i++)
         plan.push_back(make_record(10 * 1024 + 64 * i, 20 * 1024 + 64 * row, 64, 64, 8 + $urandom_range(32)));
     dense_run("raster", plan);
+    plan.delete();
+
+    // Random centres over the grid, with one offer left out and the next shot a cycle late in every 40
+    for (int i = 0; i < 2000; i++)
+      plan.push_back(make_record($urandom_range(96 * 1024 - 1), $urandom_range(96 * 1024 - 1), 1 + $urandom_range(62),
+                                 1 + $urandom_range(62), $urandom_range(255)));
+    dense_run("late", plan, 40);
   endtask
 
   //--------------------------------------------------------------------------
