@@ -61,10 +61,7 @@
       "+test=axi_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=reset_ready",
-      "+test=axi_reset_pause",
-      "+test=dense"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2680,7 +2680,7 @@ module cec_engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // dense: sustained rate on shots packed into one cell and on a raster fill
+  // dense: sustained rate on shots packed into one cell and on a raster fill, then a contact array
 
   task automatic dense_run(input string name, input bit [63:0] plan[$], input int late_every = 0);
     int first;
@@ -2752,6 +2752,382 @@ module cec_engine_tb;
       plan.push_back(make_record($urandom_range(96 * 1024 - 1), $urandom_range(96 * 1024 - 1), 1 + $urandom_range(62),
                                  1 + $urandom_range(62), $urandom_range(255)));
     dense_run("late", plan, 40);
+    dense_contacts();
+  endtask
+
+  // Contact array at a pitch of three cells, every centre in bank 0 on a new cell
+  task automatic dense_contacts();
+    bit [63:0] plan[$];
+    int held[$];
+    int columns = 30;
+    int rows = 7;
+    int first;
+    int last;
+    int seen_holds[$];
+    int holds = 0;
+    int filled = -1;
+    longint latency_max = 0;
+    longint span;
+
+    // Charge one neighbour of every contact, outside bank 0, so that the offsets are not zero
+    for (int row = 0; row < rows; row++)
+      for (int column = 0; column < columns; column++) begin
+        int position = (column + 3 * row) % 8;
+        int neighbour = position < 4 ? position : position + 1;
+        offer(shot_at(3 + 3 * column + neighbour % 3 - 1, 48 + 3 * row + neighbour / 3 - 1, 80, 80, 60));
+        wait_cycles(2);
+      end
+    drain();
+    note($sformatf("contacts: %0d neighbours charged", rows * columns));
+    wait_cycles(20);
+
+    // Array written row by row, one contact per cell
+    for (int row = 0; row < rows; row++)
+      for (int column = 0; column < columns; column++)
+        plan.push_back(make_record(registers.origin_x + 3072 * (1 + column) + 512, registers.origin_y + 3072 * (16 + row) + 512, 40, 40, 60));
+    first = shots.size();
+    offer_every_two(plan);
+    drain();
+    last = shots.size() - 1;
+    held = hold_list(plan.size());
+    void'(check_holds("contacts", first, last, held));
+
+    // Latency grows by two cycles at each hold until an acceptance waits for shot_in_ready
+    for (int k = first; k <= last; k++) begin
+      longint latency = shots[k].handover - shots[k].accept;
+      if (held.size() > holds && k - first == held[holds]) begin
+        holds++;
+        if (holds <= 4) $display("FIGURE dense_contacts_hold%0d_latency_cycles %0d", holds, latency);
+      end
+      if (filled < 0 && k > first && shots[k].accept - shots[k - 1].accept > INTERVAL) filled = k - first;
+      if (filled < 0 && latency != 12 + 2 * holds)
+        fail($sformatf("contacts: shot %0d after %0d holds handed over %0d cycles after acceptance, expected %0d", k - first, holds,
+                       latency, 12 + 2 * holds));
+      if (latency > latency_max) latency_max = latency;
+    end
+
+    // Interval from hold to hold, on the holds seen at the output
+    for (int k = first + 1; k <= last; k++)
+      if (shots[k].handover - shots[k - 1].handover > INTERVAL) seen_holds.push_back(k);
+    for (int h = 1; h < seen_holds.size(); h++)
+      if (seen_holds[h] - seen_holds[h - 1] != 18 || shots[seen_holds[h]].handover - shots[seen_holds[h - 1]].handover != 38)
+        fail($sformatf("contacts: shots %0d to %0d issued in %0d edges, expected 18 shots in 38 edges", seen_holds[h - 1] - first,
+                       seen_holds[h] - first - 1, shots[seen_holds[h]].handover - shots[seen_holds[h - 1]].handover));
+    if (seen_holds.size() < 2) begin
+      fail($sformatf("contacts: %0d holds seen, expected %0d", seen_holds.size(), held.size()));
+    end else begin
+      span = shots[seen_holds[$]].handover - shots[seen_holds[0]].handover;
+      $display("FIGURE dense_contacts_interval_cycles %0.3f", real'(span) / real'(seen_holds[$] - seen_holds[0]));
+    end
+    $display("FIGURE dense_contacts_latency_cycles %0d", latency_max);
+    note($sformatf("contacts: %0d shots, %0d holds, intake full from shot %0d", plan.size(), seen_holds.size(), filled));
+
+    // A shot waits one edge and two for each hold, and shots arrive every two edges, so the eight-entry intake
+    // fills after the eighth hold and the latency stops at 12 + 2 * 8 cycles
+    if (held.size() < 9 || filled <= held[7] || filled > held[8])
+      fail($sformatf("contacts: intake full from shot %0d, expected after the eighth hold", filled));
+    if (latency_max != 12 + 2 * 8)
+      fail($sformatf("contacts: worst latency %0d cycles, expected %0d", latency_max, 12 + 2 * 8));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // busy_runs: streams on two cells of one bank in every bank, and chains on one cell
+
+  typedef bit [63:0] record_queue_t[$];
+
+  task automatic offer_every_two(input bit [63:0] plan[$]);
+    foreach (plan[i]) begin
+      offer(plan[i]);
+      wait_cycles(1);
+    end
+  endtask
+
+  // Compare the issue edges of shots first to last, taken from their handovers, with conditions 1 to 3 and a
+  // two-edge hold before each shot listed in held (counted from first)
+  // The output must stay ready, so that every record is handed over OUTPUT_DELAY edges after its issue.
+  function automatic int check_holds(string label, int first, int last, int held[$]);
+    int holds = 0;
+    for (int k = first; k <= last; k++) begin
+      longint seen = shots[k].handover - OUTPUT_DELAY;
+      longint expected = shots[k].accept + 1;
+      bit hold = 0;
+      foreach (held[h])
+        if (held[h] == k - first) hold = 1;
+      if (k > first && expected < shots[k - 1].handover - OUTPUT_DELAY + INTERVAL)
+        expected = shots[k - 1].handover - OUTPUT_DELAY + INTERVAL;
+      // Step past the edges that condition 3 bars
+      for (bit moved = 1; moved; ) begin
+        moved = 0;
+        for (int j = k - 1; j >= first && j >= k - 3; j--) begin
+          longint earlier = shots[j].handover - OUTPUT_DELAY;
+          if (earlier + 5 == expected || (INTERVAL == 2 && earlier + 3 == expected)) begin
+            expected++;
+            moved = 1;
+          end
+        end
+      end
+      if (seen == expected + 2) holds++;
+      if (hold) expected += 2;
+      if (!shots[k].predicted)
+        fail($sformatf("%s: shot %0d of the stream was not followed by the exact issue model", label, k - first));
+      if (seen != expected && hold)
+        fail($sformatf("%s: shot %0d of %0d (accepted %0d) issued at %0d, expected %0d after a two-edge hold", label,
+                       k - first, last - first + 1, shots[k].accept, seen, expected));
+      else if (seen != expected)
+        fail($sformatf("%s: shot %0d of %0d (accepted %0d) issued at %0d, expected %0d with no hold", label, k - first,
+                       last - first + 1, shots[k].accept, seen, expected));
+    end
+    return holds;
+  endfunction
+
+  typedef int index_queue_t[$];
+
+  // Holds of a stream offered to an idle engine
+  // The run of the stream's bank reaches 30 edges at the issue edge of shot 18, and again 18 shots after each
+  // hold, which gives 18 shots in 38 edges.
+  function automatic index_queue_t hold_list(int count);
+    index_queue_t held;
+    for (int s = 18; s < count; s += 18) held.push_back(s);
+    return held;
+  endfunction
+
+  // Longest busy run of every bank in the exact issue model
+  int busy_peak[9];
+  bit busy_watch;
+
+  always @(negedge core_clk)
+    if (busy_watch)
+      foreach (busy_peak[b])
+        if (busy_run[b] > busy_peak[b]) busy_peak[b] = busy_run[b];
+
+  function automatic record_queue_t pair_stream(int column, int row, int other_column, int other_row, int count, int outside);
+    record_queue_t plan;
+    for (int i = 0; i < count; i++) begin
+      int width = 10 + $urandom_range(50);
+      int height = 10 + $urandom_range(50);
+      int dose = 10 + $urandom_range(30);
+      plan.push_back(i % 2 == 0 ? shot_at(column, row, width, height, dose) : shot_at(other_column, other_row, width, height, dose));
+    end
+    for (int i = 0; i < outside; i++)
+      plan.push_back(make_record($urandom_range(registers.origin_x - 1), $urandom_range(registers.origin_y - 1), 30, 30, 30));
+    return plan;
+  endfunction
+
+  // Offer one stream to an idle engine, then check its holds and the longest busy run of every bank
+  task automatic busy_stream(string label, int bank, bit [63:0] plan[$], int longest);
+    int first;
+    int held[$];
+    drain();
+    wait_cycles(4);
+    foreach (busy_peak[b]) busy_peak[b] = 0;
+    busy_watch = 1;
+    first = shots.size();
+    offer_every_two(plan);
+    drain();
+    busy_watch = 0;
+    held = hold_list(plan.size());
+    void'(check_holds(label, first, shots.size() - 1, held));
+    foreach (busy_peak[b])
+      if (busy_peak[b] != (b == bank ? longest : 1))
+        fail($sformatf("testbench: %s: longest busy run of bank %0d is %0d edges, intended %0d", label, b, busy_peak[b],
+                       b == bank ? longest : 1));
+  endtask
+
+  task automatic busy_setup();
+    int kernel_x[9];
+    int kernel_y[9];
+
+    // Entry 0 is below 1.0, so that the cells of a long stream settle below saturation
+    bring_up(RESET_TICK_PRESCALE);
+    for (int i = 0; i < RESET_EXPIRY_INDEX; i++) write_reg(ADDR_DECAY_TABLE + 10'(4 * i), 32'($rtoi(28672.0 * (0.93 ** i) + 0.5)));
+    foreach (kernel_x[k]) begin
+      kernel_x[k] = int'($urandom_range(128)) - 64;
+      kernel_y[k] = int'($urandom_range(128)) - 64;
+    end
+    program_kernels(kernel_x, kernel_y);
+    write_reg(ADDR_ORIGIN_X, 4096);
+    write_reg(ADDR_ORIGIN_Y, 4096);
+    drain();
+  endtask
+
+  task automatic run_busy_banks();
+    int pair_column[3] = '{3, 0, 6};
+    int pair_row[3] = '{0, 3, 3};
+    int streams = 0;
+    int holds_before = busy_holds;
+
+    for (int bank = 0; bank < 9; bank++) begin
+      int column = bank % 3 + 3 * (2 + 3 * bank);
+      int row = bank / 3 + 3 * (4 + 2 * bank);
+
+      // Even runs: n shots on the pair keep the bank busy for 2n - 4 edges
+      for (int length = 10; length <= 30; length += 2) begin
+        int relation = streams % 3;
+        busy_stream($sformatf("bank %0d run %0d", bank, length), bank,
+                    pair_stream(column, row, column + pair_column[relation], row + pair_row[relation], length / 2 + 2, 0), length);
+        streams++;
+      end
+
+      // Odd runs: a stream on two cells gives even runs only, so three shots outside the grid follow, whose reads
+      // keep the bank busy for one edge more than the last write (2n + 1 edges)
+      for (int length = 11; length <= 31; length += 2) begin
+        int relation = streams % 3;
+        busy_stream($sformatf("bank %0d run %0d", bank, length), bank,
+                    pair_stream(column, row, column + pair_column[relation], row + pair_row[relation], (length - 1) / 2, 3), length);
+        streams++;
+      end
+
+      // Runs that reach the limit, with a hold before shots 18, 36 and 54
+      busy_stream($sformatf("bank %0d 18 shots", bank), bank, pair_stream(column, row, column + 3, row, 18, 0), 32);
+      busy_stream($sformatf("bank %0d 19 shots", bank), bank, pair_stream(column, row, column, row + 3, 19, 0), 32);
+      busy_stream($sformatf("bank %0d 15 shots and 4 outside", bank), bank, pair_stream(column, row, column + 6, row + 3, 15, 4), 31);
+      busy_stream($sformatf("bank %0d 16 shots and 3 outside", bank), bank, pair_stream(column, row, column + 6, row + 3, 16, 3), 32);
+      busy_stream($sformatf("bank %0d 37 shots", bank), bank, pair_stream(column, row, column + 3, row, 37, 0), 32);
+      busy_stream($sformatf("bank %0d 60 shots", bank), bank, pair_stream(column, row, column, row + 3, 60, 0), 32);
+      streams += 6;
+      note($sformatf("bank %0d streams done, %0d streams, issue held %0d times by a busy run", bank, streams, busy_holds - holds_before));
+    end
+  endtask
+
+  // SRAM write pins of every bank, sampled in the middle of the cycle that the write edge ends
+  // No port shows a centre write, so this check reads the macro pins through hierarchical references. Sign-off
+  // builds the bench without SRAM_WRITE_PROBE, because there the bench must not reach inside the design and also
+  // runs on netlists, which lack these names.
+  typedef struct {
+    longint cycle;
+    int bank;
+    bit [8:0] address;
+    bit [63:0] data;
+    bit [63:0] mask;
+  } sram_write_t;
+
+  sram_write_t sram_writes[$];
+  bit sram_watch;
+
+`ifdef SRAM_WRITE_PROBE
+  function automatic void sample_sram(int bank, logic enable, logic write, logic [8:0] address, logic [63:0] data,
+                                      logic [63:0] mask);
+    if (enable === 1'b1 && write === 1'b1) sram_writes.push_back('{cyc, bank, address, data, mask});
+    else if (enable !== 1'b0 && write !== 1'b0) fail($sformatf("bank %0d SRAM enable %b, write %b", bank, enable, write));
+  endfunction
+
+`define SAMPLE_SRAM(n) sample_sram(n, dut.u_bank_``n``.u_sram.u_macro.A_MEN, dut.u_bank_``n``.u_sram.u_macro.A_WEN, \
+    dut.u_bank_``n``.u_sram.u_macro.A_ADDR, dut.u_bank_``n``.u_sram.u_macro.A_DIN, dut.u_bank_``n``.u_sram.u_macro.A_BM)
+
+  always @(negedge core_clk)
+    if (sram_watch) begin
+      `SAMPLE_SRAM(0);
+      `SAMPLE_SRAM(1);
+      `SAMPLE_SRAM(2);
+      `SAMPLE_SRAM(3);
+      `SAMPLE_SRAM(4);
+      `SAMPLE_SRAM(5);
+      `SAMPLE_SRAM(6);
+      `SAMPLE_SRAM(7);
+      `SAMPLE_SRAM(8);
+    end
+
+`undef SAMPLE_SRAM
+`endif
+
+  // Offer shots on one cell every two cycles, with extra[i] more cycles before shot i, and check the centre writes
+  // that reach the cell's SRAM word
+  task automatic cell_chain(string label, int column, int row, int count, int extra[$], int writes_intended);
+    cec_model trial;
+    int first;
+    int bank = cell_bank(column, row);
+    int word = cell_word(column, row);
+    int half = cell_half(column, row);
+    bit [63:0] half_mask = half ? 64'hAAAA_AAAA_AAAA_AAAA : 64'h5555_5555_5555_5555;
+    int writers = 0;
+    int matched = 0;
+    int no_holds[$];
+    string intervals = "";
+
+    drain();
+    wait_cycles(4);
+    trial = model.copy();
+    sram_writes.delete();
+    sram_watch = 1;
+    first = shots.size();
+    for (int i = 0; i < count; i++) begin
+      if (i < extra.size()) wait_cycles(extra[i]);
+      offer(shot_at(column, row, 10 + $urandom_range(50), 10 + $urandom_range(50), 10 + $urandom_range(30)));
+      wait_cycles(1);
+    end
+    drain();
+    sram_watch = 0;
+    void'(check_holds(label, first, shots.size() - 1, no_holds));
+
+    for (int k = first + 1; k < shots.size(); k++)
+      intervals = {intervals, $sformatf(" %0d", shots[k].handover - shots[k - 1].handover)};
+
+    // A shot writes the cell unless the next shot on it issues two edges later
+    for (int k = first; k < shots.size(); k++) begin
+      longint issue = shots[k].handover - OUTPUT_DELAY;
+      bit writes = k == shots.size() - 1 || shots[k + 1].handover - OUTPUT_DELAY != issue + 2;
+      bit [31:0] result;
+      void'(trial.shot(shots[k].record, shot_stamp(k)));
+      result[19:0] = 20'(trial.charge[96 * row + column]);
+      result[31:20] = 12'(trial.stamp[96 * row + column]);
+      if (!writes) continue;
+      writers++;
+`ifdef SRAM_WRITE_PROBE
+      foreach (sram_writes[w])
+        if (sram_writes[w].bank == bank && sram_writes[w].address == word && (sram_writes[w].mask & half_mask) != 0 &&
+            sram_writes[w].cycle == issue + 6) begin
+          bit [31:0] written;
+          for (int i = 0; i < 32; i++) written[i] = sram_writes[w].data[2 * i + half];
+          matched++;
+          if (sram_writes[w].mask != half_mask || written !== result)
+            fail($sformatf("%s: shot %0d wrote charge %0d stamp %0d with mask 0x%016h, expected charge %0d stamp %0d with mask 0x%016h",
+                           label, k - first, written[19:0], written[31:20], sram_writes[w].mask, result[19:0], result[31:20], half_mask));
+        end
+`endif
+    end
+    if (writers != writes_intended)
+      fail($sformatf("%s: %0d shots write the cell by the issue rule, intended %0d", label, writers, writes_intended));
+
+`ifdef SRAM_WRITE_PROBE
+    // Every write to the cell is one of them
+    begin
+      int seen = 0;
+      foreach (sram_writes[w])
+        if (sram_writes[w].bank == bank && sram_writes[w].address == word && (sram_writes[w].mask & half_mask) != 0) seen++;
+      if (seen != writers || matched != writers)
+        fail($sformatf("%s: bank %0d word %0d half %0d written %0d times, %0d at the expected edges, expected %0d", label, bank, word,
+                       half, seen, matched, writers));
+      note($sformatf("%s: cell (%0d, %0d) written %0d times by %0d shots, issue intervals%s", label, column, row, seen, count,
+                     intervals));
+    end
+`else
+    note($sformatf("%s: SRAM write pins not probed in this build, issue intervals%s", label, intervals));
+`endif
+  endtask
+
+  task automatic run_busy_runs();
+    int no_gaps[$];
+    int gaps[$] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+    busy_watch = 0;
+    sram_watch = 0;
+    busy_setup();
+    run_busy_banks();
+
+    // Chains on one cell: written once, by the last shot
+    cell_chain("chain bank 8", 26, 62, 12, no_gaps, 1);
+    cell_chain("chain bank 4", 40, 40, 40, no_gaps, 1);
+    cell_chain("chain bank 0", 45, 51, 40, no_gaps, 1);
+
+    // One cycle more at the source gives a four-edge interval (condition 3), after which the chain returns to two
+    gaps[6] = 1;
+    cell_chain("chain with a source gap", 44, 49, 14, gaps, 2);
+
+    // Source gaps of four and three cycles give two four-edge intervals, since no shot issues three edges after
+    // another, and the chain then returns to two
+    gaps[6] = 2;
+    gaps[7] = 1;
+    cell_chain("chain after a left-out offer", 41, 40, 30, gaps, 3);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2824,7 +3200,8 @@ module cec_engine_tb;
     watchdog_cycles = 400000;
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "hazards", "edges", "backpressure", "registers", "aliasing", "decay",
-                            "core_reset", "axi_reset", "random", "reset_ready", "axi_reset_pause", "dense"})) begin
+                            "core_reset", "axi_reset", "random", "reset_ready", "axi_reset_pause", "dense",
+                            "busy_runs"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2859,6 +3236,8 @@ module cec_engine_tb;
   endfunction
 
   // One process for each test keeps every coroutine a moderate size
+  // The sign-off bench takes twelve runs at most, so related tests share a run, each starting from its own
+  // reset and bring-up.
   initial if (selected("workload")) begin
     seed_process();
     run_workload();
@@ -2868,6 +3247,7 @@ module cec_engine_tb;
   initial if (selected("hazards")) begin
     seed_process();
     run_hazards();
+    run_busy_runs();
     finish_run();
   end
 
@@ -2880,6 +3260,7 @@ module cec_engine_tb;
   initial if (selected("backpressure")) begin
     seed_process();
     run_backpressure();
+    run_dense();
     finish_run();
   end
 
@@ -2904,12 +3285,14 @@ module cec_engine_tb;
   initial if (selected("core_reset")) begin
     seed_process();
     run_core_reset();
+    run_reset_ready();
     finish_run();
   end
 
   initial if (selected("axi_reset")) begin
     seed_process();
     run_axi_reset();
+    run_axi_reset_pause();
     finish_run();
   end
 
@@ -2934,6 +3317,12 @@ module cec_engine_tb;
   initial if (selected("dense")) begin
     seed_process();
     run_dense();
+    finish_run();
+  end
+
+  initial if (selected("busy_runs")) begin
+    seed_process();
+    run_busy_runs();
     finish_run();
   end
 

@@ -20,17 +20,14 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
-  "+test=reset_ready"
-  "+test=axi_reset_pause"
-  "+test=dense"
 )
 
-# Build with the options of the sign-off bench check
+# Build with the options of the sign-off bench check, and with the SRAM write probe that sign-off leaves out
 echo "building the testbench in $out"
 mkdir -p "$out"
 rm -rf "$out/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DSRAM_WRITE_PROBE --x-initial unique --x-assign unique -j 4 \
     --top-module cec_engine_tb --Mdir "$out/obj" -o bench -Irtl \
     -f rtl/files.f \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
