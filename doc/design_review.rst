@@ -6,7 +6,11 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across the boundary and the corners, the clock and power plans, and the
 engine's own hazards. Each row below is a case that failed on the plan, the
 fix that the specification now carries, and the testbench run or flow run that
-covers it. Testbench runs are named by their ``+test=`` argument.
+covers it. Testbench runs are named by their ``+test=`` argument. Of the
+last eight rows, five are faults of release 1.1 (the fifth found while the
+mend of the fourth was tested), and three were found when the changes that
+mend them (the left-out centre write, the read phase and the reset crossings
+of the register port) were reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +138,73 @@ covers it. Testbench runs are named by their ``+test=`` argument.
        issue on any edge allowed by the issue conditions, so no shot waits
        for a slot phase.
      - ``workload``, ``backpressure`` (varied spacing)
+   * - Shots centred in one cell wrote that cell's bank at every odd edge, so
+       after about 15 shots the busy-run rule held issue. Fills of shots
+       smaller than a cell ran at 0.47 to 0.49 shots per cycle with latency
+       up to 28 cycles.
+     - serious
+     - A shot leaves its centre write out when the shot issued two edges
+       after it has the same centre cell, which takes the result through
+       the forward and writes the cell itself. A run on one cell writes it
+       once.
+     - ``dense`` (one cell, raster at ``GRID_SHIFT`` 10)
+   * - A contact array at a pitch of three cells centres every shot in one
+       bank on a new cell. The bank is read at every even edge and written
+       at every odd edge, so the busy-run rule holds issue before the 19th
+       shot and after every 18 shots from then on, and latency grows until
+       the intake buffer fills.
+     - serious
+     - None in this memory organisation, because a single-port bank that
+       carries a read and a write at every edge has no edge for the sweep.
+       The specification states the pattern, its cost and how a grid shift
+       avoids it.
+     - ``dense`` (contact array), against the issue rule
+   * - With 9 lanes, a shot that arrived one cycle late after a free issue
+       slot issued three edges after the shot before it. Its read then fell
+       on the centre-write parity, and issue condition 3 held every later
+       issue three edges apart while shots waited (38.3 Mshot/s, latency 34
+       cycles on a random workload).
+     - serious
+     - At two-edge spacing no shot issues three edges after another, so the
+       reads keep their phase and the late shot waits one cycle once.
+     - ``dense`` (late shots)
+   * - An AXI4-Lite ready stayed high after ``core_rst_n`` fell, so a
+       transfer was taken while the core was in reset.
+     - serious
+     - The handshake reset clears the ready flip-flops directly.
+     - ``reset_ready``
+   * - Three flip-flops took the asynchronously asserted handshake reset as
+       data and could disagree at an edge, leaving a transfer unanswered or
+       answering one that never took place. An answer cleared by a core
+       reset could be taken as OKAY.
+     - serious
+     - ``link_up`` is the only flip-flop that samples the handshake reset,
+       a transfer is confirmed by it one edge later, and the core's answer
+       is captured and checked against ``link_up`` two edges later.
+     - ``reset_ready``, reasoning under Reset crossings in the
+       specification
+   * - An AXI reset cleared the core end of the handshake at any point of a
+       core_clk cycle, and that end reaches issue, the intake pop and the
+       register write enables through logic alone, so a record could be
+       lost or doubled, issue could stop for good or a register take a
+       value never written.
+     - serious
+     - The core's copy of ``link_up`` (``core_link``) clears that end at a
+       core_clk edge and gates every pending access.
+     - ``axi_reset_pause``, reasoning under Reset crossings in the
+       specification
+   * - A ``core_rst_n`` fall late in an axi_aclk cycle can reach
+       ``link_up`` before the edge while the ready's fall reaches the
+       master after it, so the master waits for a response that never
+       comes.
+     - lesser
+     - The integration notes give the part of the axi_aclk cycle in which
+       ``core_rst_n`` may fall, from the delay to the readys.
+     - ``scripts/reset_paths.tcl`` on the layout; not simulated with delays
+   * - The documents left open which transferred writes still take effect
+       after an AXI reset alone, at which edge ``core_link`` falls, when an
+       access counts as cut off and when the readys can first rise after a
+       reset.
+     - lesser
+     - The interface and the specification state each in edges.
+     - ``axi_reset_pause``, ``access_timing``, ``reset_ready``

@@ -288,8 +288,13 @@ hold in cycle ``c``:
    earliest.
 #. At least ``INTERVAL`` edges have passed since the previous issue edge
    (``INTERVAL = ceil(18 / LANES)``, 2 for 9 lanes and 3 for 6 to 8 lanes).
-#. There was no issue at the edge that ends cycle ``c - 5``. Otherwise the new
-   read would fall on that shot's centre write edge.
+#. There was no issue at the edge that ends cycle ``c - 5``, and with
+   ``INTERVAL = 2`` none at the edge that ends cycle ``c - 3``. The first
+   would put the new read on that shot's centre write edge. The second would
+   move the reads onto the write edges of the shots before it, and the first
+   rule would then hold every later issue three edges apart for as long as
+   shots wait. With 9 lanes issue edges are therefore 2, 4 or more edges
+   apart.
 #. Fewer than eight shots are in flight, counting every shot issued at an
    earlier edge and not yet handed over at ``shot_out_valid`` and
    ``shot_out_ready`` at an earlier edge. The output buffer has eight entries,
@@ -303,14 +308,14 @@ write into that bank. A bank's busy run in cycle ``c`` is the number of
 consecutive busy edges for that bank that end with the edge that starts cycle
 ``c`` (zero when that edge was free). Shots on one cell and fills that step
 through a cell leave their bank free edges, so they never meet condition 6.
-It acts when 15 or more shots in a row at the 2-cycle interval are centred in
-one bank and each shot's centre cell differs from the next one's, for example
-an array of contacts at a pitch of three cells in X and Y. Such a run reads
-the bank at every even edge and writes it at every odd edge, so a
-single-port bank has no edge left for the sweep, and condition 6 then takes
-two issue edges after every 15 shots or so. Issue falls below the service
-rate for as long as the run lasts (18 shots in 38 edges), and the latency of
-its shots grows by two cycles at each hold until the intake buffer fills.
+It acts on a run of shots at the 2-cycle interval that are centred in one bank
+with each shot's centre cell differing from the next one's, for example an
+array of contacts at a pitch of three cells in X and Y. Such a run reads the
+bank at every even edge and writes it at every odd edge, so a single-port
+bank has no edge left for the sweep. From an idle engine condition 6 holds
+issue for two edges before the 19th shot of the run and again after every
+further 18 shots (18 shots in 38 edges, 54.5 Mshot/s), and the latency of the
+run's shots grows by two cycles at each hold until the intake buffer fills.
 Choose ``GRID_SHIFT`` so that a regular array's pitch is not a multiple of
 three cells to avoid this.
 
@@ -377,7 +382,8 @@ shot must see the value that A wrote. The bank supplies it by read distance
    * - 2
      - forward from A's result register into the multiplier input
    * - 3 or 4
-     - substitution from the result register at R + 2
+     - substitution from the result register at R + 2 (3 only with 6 to 8
+       lanes)
    * - 5
      - never issued (condition 3)
    * - 6 or more
@@ -404,7 +410,9 @@ at ``A + 1``, enters the output buffer at ``A + 11`` and is handed over at
 ``A + 12``, so its latency is 12 cycles with 9 lanes (13 with 6 to 8). A shot
 that waits in the intake buffer is delayed by its issue edge. With shots
 offered at the service rate (one per ``INTERVAL`` cycles) no shot waits, and
-the bound of 14 cycles holds with 9 lanes. A burst that arrives faster than
+the bound of 14 cycles holds with 9 lanes. A shot that arrives one cycle late
+after a free issue slot waits one cycle for its read phase (condition 3), and
+the shots behind it wait as long, so the bound still holds. A burst that arrives faster than
 the service rate queues, and shot ``j`` of a burst offered every cycle to an
 idle engine is handed over ``12 + j`` cycles after its acceptance with 9
 lanes, as long as the intake buffer has room.
