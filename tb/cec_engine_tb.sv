@@ -3131,6 +3131,1172 @@ module cec_engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // access_timing: register accesses counted in core_clk edges from their transfer
+
+  // One access as seen just before every core_clk edge, with edges counted from the transfer (edge 0)
+  typedef struct {
+    int transfers;
+    int rises;
+    int responses;
+    longint transfer_cycle;
+    int rise_edge;
+    realtime ready_rise;
+    bit [1:0] response;
+    bit [31:0] data;
+  } timed_access_t;
+
+  event timed_transferred;
+  realtime timed_edges[$];
+  realtime placed_fall;
+  realtime release_time;
+  realtime release_edge;
+
+  // Answers taken since either reset port last fell
+  // Every answer flips the core's answer toggle and either reset clears it, so the count gives the toggle.
+  int answers_since_reset;
+  int reset_falls;
+  int transfer_falls;
+
+  always @(negedge core_rst_n or negedge axi_aresetn) begin
+    answers_since_reset = 0;
+    reset_falls++;
+  end
+
+  always @(sample_point) begin
+    if (axi_aclk === 1'b0) begin
+      if ((s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+        transfer_falls = reset_falls;
+      if (((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) && transfer_falls == reset_falls)
+        answers_since_reset++;
+    end
+  end
+
+  // Ternary on string literals would pad the shorter one
+  function automatic string text_if(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic longint odd_after(longint cycle);
+    return cycle | 1;
+  endfunction
+
+  // Relative edge of the third axi_aclk edge after edge `landing`
+  function automatic int third_axi_edge_after(int landing);
+    return (landing % 2 == 0 ? landing + 2 : landing + 1) + 4;
+  endfunction
+
+  task automatic wait_negedge_of(longint cycle);
+    @(negedge core_clk);
+    while (cyc < cycle) @(negedge core_clk);
+    if (cyc != cycle) fail($sformatf("testbench: cycle %0d had passed when it was waited for", cycle));
+  endtask
+
+  // Wait from the transfer event until `offset` ns after core_clk edge `core_edge`
+  task automatic wait_after_edge(int core_edge, real offset);
+    if (core_edge == 0) begin
+      #(0.01 + offset);
+    end else begin
+      #(1.0);
+      repeat (core_edge) @(posedge core_clk);
+      #(offset);
+    end
+  endtask
+
+  // Watch an offered access before every core_clk edge until its response has been taken and eight more edges
+  // have passed, and at least `least` edges after the transfer, or until `limit` edges
+  task automatic timed_watch(input string label, input bit write, input int limit, output timed_access_t result,
+                             input int least = 0);
+    bit valid_before = 0;
+    bit ready_seen = 0;
+    int quiet = -1;
+    realtime previous_edge = -1;
+    result = '{transfer_cycle: -1, rise_edge: -1, ready_rise: -1, response: 2'bxx, default: 0};
+    timed_edges.delete();
+    for (int e = 0; e < limit && (quiet != 0 || timed_edges.size() < least); e++) begin
+      bit ready;
+      bit transfer;
+      bit valid;
+      bit taken;
+      @(sample_point);
+      #(period_ns / 4.0 - 0.01);
+      ready = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
+      valid = write ? s_axi_bvalid : s_axi_rvalid;
+      transfer = 0;
+      taken = 0;
+      if (axi_aclk === 1'b0) begin
+        transfer = ready && (write ? (s_axi_awvalid && s_axi_wvalid) : s_axi_arvalid);
+        taken = valid && (write ? s_axi_bready : s_axi_rready);
+      end
+
+      // The ready comes from a flip-flop, so it rose at the previous edge
+      if (ready && !ready_seen) begin
+        ready_seen = 1;
+        result.ready_rise = previous_edge;
+      end
+      previous_edge = $realtime + 0.01;
+
+      if (transfer) begin
+        result.transfers++;
+        if (result.transfers > 1) begin
+          fail($sformatf("%s: second transfer at the edge that ends cycle %0d", label, cyc - 1));
+        end else begin
+          result.transfer_cycle = cyc - 1;
+          ->timed_transferred;
+        end
+      end
+      if (result.transfers > 0) timed_edges.push_back($realtime + 0.01);
+      if (valid && !valid_before) begin
+        result.rises++;
+        if (result.transfers == 0)
+          fail($sformatf("%s: response valid with no transfer, at the edge that ends cycle %0d", label, cyc - 2));
+        else if (result.rises > 1)
+          fail($sformatf("%s: second response, at edge %0d after the transfer", label, timed_edges.size() - 2));
+        else
+          result.rise_edge = timed_edges.size() - 2;
+      end
+      if (taken) begin
+        result.responses++;
+        result.response = write ? s_axi_bresp : s_axi_rresp;
+        result.data = write ? 0 : s_axi_rdata;
+        quiet = 8;
+      end else if (quiet > 0) begin
+        quiet--;
+      end
+      valid_before = valid && !taken;
+
+      // Drop the valid after its transfer and the ready after the response
+      @(negedge core_clk);
+      if (transfer) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+      end
+      if (taken) begin
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+      end
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+  endtask
+
+  task automatic timed_access(input bit write, input bit [9:0] address, input bit [31:0] data, input string label,
+                              output timed_access_t result);
+    raw_start(write, address, data);
+    timed_watch(label, write, 1500, result);
+  endtask
+
+  // Transfer at the edge that ends cycle `cycle`, which must be odd
+  task automatic timed_access_at(input longint cycle, input bit write, input bit [9:0] address, input bit [31:0] data,
+                                 input string label, output timed_access_t result);
+    wait_negedge_of(cycle - 3);
+    raw_start(write, address, data);
+    timed_watch(label, write, 1500, result);
+    if (result.transfer_cycle != cycle)
+      fail($sformatf("testbench: %s transferred at the edge that ends cycle %0d, planned %0d", label, result.transfer_cycle, cycle));
+  endtask
+
+  // One transfer and one OKAY response that rises at edge `rise`
+  function automatic void expect_timed(string label, bit write, timed_access_t result, int rise, bit check_data,
+                                       bit [31:0] data);
+    string valid_name = text_if(write, "s_axi_bvalid", "s_axi_rvalid");
+    if (result.transfers != 1 || result.rises != 1 || result.responses != 1)
+      fail($sformatf("%s: %0d transfers, %0d responses, %0d taken, expected one of each", label, result.transfers,
+                     result.rises, result.responses));
+    else if (result.response != RESP_OKAY)
+      fail($sformatf("%s: answered %0d, expected OKAY", label, result.response));
+    else if (check_data && result.data !== data)
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", label, result.data, data));
+    else if (result.rise_edge != rise)
+      fail($sformatf("%s: %s rose at edge %0d after the transfer, expected edge %0d", label, valid_name, result.rise_edge, rise));
+  endfunction
+
+  // Tick model
+  typedef struct {
+    longint transfer;
+    longint value;
+  } timed_record_t;
+
+  timed_record_t prescale_writes[$];
+  timed_record_t tick_reads[$];
+  timed_record_t status_reads[$];
+  longint clear_landings[$];
+
+  function automatic void tick_steps(inout longint tick, inout longint count, input longint prescale, input longint edges);
+    longint first;
+    if (edges <= 0) return;
+    first = count >= prescale ? 1 : prescale - count + 1;
+    if (edges < first) begin
+      count += edges;
+      return;
+    end
+    edges -= first;
+    tick += 1 + edges / (prescale + 1);
+    count = edges % (prescale + 1);
+  endfunction
+
+  // Tick in a cycle when every prescaler write is compared from edge `compare_edge` after its transfer
+  function automatic longint modelled_tick(longint cycle, int compare_edge);
+    longint at = epochs[$].start;
+    longint tick = 0;
+    longint count = 0;
+    longint prescale = epochs[$].prescale;
+    if (cycle <= at) return 0;
+    foreach (prescale_writes[i]) begin
+      longint from = prescale_writes[i].transfer + compare_edge;
+      if (from >= cycle) break;
+      if (from > at) begin
+        tick_steps(tick, count, prescale, from - at);
+        at = from;
+      end
+      prescale = prescale_writes[i].value;
+    end
+    tick_steps(tick, count, prescale, cycle - at);
+    return tick;
+  endfunction
+
+  // STATUS in a cycle: IDLE from the shots that the testbench has seen, CLEAR_BUSY from the clears' landing edges
+  function automatic bit [1:0] modelled_status(longint cycle);
+    bit idle = 1;
+    bit busy = 0;
+    foreach (clear_landings[i])
+      if (cycle > clear_landings[i] && cycle <= clear_landings[i] + 512) busy = 1;
+    for (int k = shots.size() - 1; k >= 0; k--) begin
+      if (shots[k].accept >= cycle || shots[k].flushed) continue;
+      if (!shots[k].handed || shots[k].handover >= cycle) idle = 0;
+      break;
+    end
+    return {idle, busy};
+  endfunction
+
+  // One access of the first part of access_timing
+  // Actions: tick and status read TICK and STATUS, prescale writes `value` to TICK_PRESCALE, and idle reads STATUS with
+  // one shot accepted `value` edges from the transfer. Every call site is inlined, so the part calls this from one place.
+  task automatic timing_step(input string action, input int value, output int rise);
+    bit write = action == "prescale";
+    bit [9:0] address = write ? ADDR_TICK_PRESCALE : (action == "tick" ? ADDR_TICK : ADDR_STATUS);
+    string label = $sformatf("%s access, value %0d", action, value);
+    longint transfer = odd_after(cyc + (action == "idle" ? 24 : 4 + $urandom_range(5)));
+    timed_access_t result;
+    timed_record_t record;
+    fork
+      if (action == "idle") begin
+        wait_negedge_of(transfer + value);
+        offer(random_shot_at(hot_columns[0], hot_rows[0]));
+      end
+      timed_access_at(transfer, write, address, value, label, result);
+    join
+    expect_timed(label, write, result, 8, 0, 0);
+    rise = result.rise_edge;
+    record = '{result.transfer_cycle, result.data};
+    if (write) begin
+      if (result.response == RESP_OKAY) begin
+        void'(registers.write_register(ADDR_TICK_PRESCALE, value, 4'hF));
+        prescale_writes.push_back('{result.transfer_cycle, value});
+      end
+    end else if (action == "tick") begin
+      tick_reads.push_back(record);
+    end else begin
+      if (result.data[31:2] != 0) fail($sformatf("%s: STATUS read 0x%08h, bits 31:2 set", label, result.data));
+      status_reads.push_back(record);
+    end
+    if (action == "idle") drain();
+  endtask
+
+  // STATUS read against the values of the cycle between edges 1 and 2
+  function automatic void check_status_read(string label, timed_record_t record);
+    bit [1:0] expected = modelled_status(record.transfer + 2);
+    if (record.value[1:0] != expected)
+      fail($sformatf("%s: STATUS transferred at the edge that ends cycle %0d read IDLE %0d CLEAR_BUSY %0d, expected %0d %0d",
+                     label, record.transfer, record.value[1], record.value[0], expected[1], expected[0]));
+  endfunction
+
+  // Find the read edge and compare edge that explain every TICK read
+  task automatic fit_tick_reads();
+    int fits = 0;
+    int read_edge = -1;
+    int compare_edge = -1;
+    int misses = 0;
+    string first_miss = "";
+    string consistent = "";
+    for (int s = 0; s <= 5; s++)
+      for (int e = 1; e <= 6; e++) begin
+        bit all = 1;
+        foreach (tick_reads[i])
+          if (modelled_tick(tick_reads[i].transfer + s, e) % 4096 != tick_reads[i].value) begin
+            all = 0;
+            break;
+          end
+        if (all) begin
+          fits++;
+          read_edge = s;
+          compare_edge = e;
+          consistent = {consistent, $sformatf(" (%0d, %0d)", s, e)};
+        end
+      end
+    foreach (tick_reads[i]) begin
+      longint expected = modelled_tick(tick_reads[i].transfer + 2, 3) % 4096;
+      if (tick_reads[i].value != expected) begin
+        if (misses == 0)
+          first_miss = $sformatf("transferred at the edge that ends cycle %0d read %0d, expected %0d", tick_reads[i].transfer,
+                                 tick_reads[i].value, expected);
+        misses++;
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("%0d TICK reads differ from the cycle between edges 1 and 2 with the prescaler compared from edge 3, first %s",
+                     misses, first_miss));
+    note($sformatf("%0d TICK reads after %0d prescaler writes, consistent read and compare edges:%s", tick_reads.size(),
+                   prescale_writes.size(), consistent));
+    if (fits != 1) begin
+      fail($sformatf("testbench: %0d pairs of read and compare edges explain the TICK reads, expected exactly one", fits));
+    end else begin
+      $display("FIGURE access_timing_tick_read_edge %0d", read_edge);
+      $display("FIGURE access_timing_prescale_compare_edge %0d", compare_edge);
+    end
+  endtask
+
+  task automatic fit_status_reads();
+    int fits = 0;
+    int read_edge = -1;
+    int misses = 0;
+    string consistent = "";
+    for (int s = 0; s <= 5; s++) begin
+      bit all = 1;
+      foreach (status_reads[i])
+        if (status_reads[i].value[1:0] != modelled_status(status_reads[i].transfer + s)) begin
+          all = 0;
+          break;
+        end
+      if (all) begin
+        fits++;
+        read_edge = s;
+        consistent = {consistent, $sformatf(" %0d", s)};
+      end
+    end
+    foreach (status_reads[i])
+      if (status_reads[i].value[1:0] != modelled_status(status_reads[i].transfer + 2)) misses++;
+    if (misses > 0) fail($sformatf("%0d STATUS reads differ from the cycle between edges 1 and 2", misses));
+    note($sformatf("%0d STATUS reads, consistent read edges:%s", status_reads.size(), consistent));
+    if (fits != 1) fail($sformatf("testbench: %0d read edges explain the STATUS reads, expected exactly one", fits));
+    else $display("FIGURE access_timing_status_read_edge %0d", read_edge);
+  endtask
+
+  // Register events whose boundary the testbench finds from the issue edges
+  function automatic int open_write_event(bit [9:0] address, bit [31:0] data);
+    reg_events.push_back('{address: address, data: data, strobe: 4'hF, low: next_handover, high: -1, default: 0});
+    return reg_events.size() - 1;
+  endfunction
+
+  function automatic void close_write_event(int item, int boundary);
+    reg_events[item].low = boundary;
+    reg_events[item].high = boundary;
+    reg_events[item].closed = 1;
+    void'(registers.write_register(reg_events[item].address, reg_events[item].data, 4'hF));
+    advance_model();
+  endfunction
+
+  function automatic void record_landed(bit [9:0] address, bit [31:0] data);
+    void'(registers.write_register(address, data, 4'hF));
+    reg_events.push_back('{address: address, data: data, strobe: 4'hF, low: shots.size(), high: shots.size(), closed: 1,
+                           default: 0});
+    advance_model();
+  endfunction
+
+  function automatic bit [31:0] next_kernel_value();
+    return registers.kernel_x(4) > 0 ? 32'hFFFF_FED4 : 32'h0000_012C;
+  endfunction
+
+  // Latest issue edge at or before edge 2 of the shots from `first` on, or -100 when none is in flight
+  function automatic int last_issue_edge(longint transfer, int first);
+    int last = -100;
+    for (int k = first; k < shots.size(); k++)
+      if (shots[k].issue_known && shots[k].issue - transfer <= 2 && shots[k].issue - transfer > last)
+        last = int'(shots[k].issue - transfer);
+    return last;
+  endfunction
+
+  function automatic bit issued_at(longint transfer, int first, int issue_edge);
+    for (int k = first; k < shots.size(); k++)
+      if (shots[k].issue_known && shots[k].issue - transfer == issue_edge) return 1;
+    return 0;
+  endfunction
+
+  // Check issue around a pausing write (or a clear) that lands at edge `landing`
+  // Returns the first shot issued after the landing, or the number of shots when none was.
+  function automatic int check_landing(string label, longint transfer, int first, int landing, bit clear,
+                                       output int resume);
+    int last = last_issue_edge(transfer, first);
+    int stop_end = clear ? landing + 512 : landing;
+    int next = -1;
+    int expected;
+    resume = -1;
+    for (int k = first; k < shots.size(); k++) begin
+      int issue_edge = int'(shots[k].issue - transfer);
+      if (!shots[k].handed) begin
+        fail($sformatf("testbench: %s: shot %0d not handed over", label, k));
+        continue;
+      end
+      if (shots[k].predicted && shots[k].handover != shots[k].issue + OUTPUT_DELAY)
+        fail($sformatf("%s: shot %0d issued at edge %0d was handed over at edge %0d", label, k, issue_edge, shots[k].handover - transfer));
+      if (issue_edge <= 2) continue;
+      if (issue_edge <= stop_end)
+        fail($sformatf("%s: shot %0d issued at edge %0d, inside the pause from edge 3 to edge %0d", label, k, issue_edge, stop_end));
+      if (next < 0) next = k;
+    end
+    if (next < 0) return shots.size();
+
+    // Issue rule after the landing: a waiting shot, the interval and no issue five edges before
+    expected = clear ? landing + 513 : landing + 1;
+    if (shots[next].accept - transfer + 1 > expected) expected = int'(shots[next].accept - transfer + 1);
+    if (last + INTERVAL > expected) expected = last + INTERVAL;
+    while (issued_at(transfer, first, expected - 5)) expected++;
+    resume = int'(shots[next].issue - transfer);
+    if (resume != expected)
+      fail($sformatf("%s: issue resumed at edge %0d, expected edge %0d (last issue at edge %0d, landing at edge %0d)", label,
+                     resume, expected, last, landing));
+    return next;
+  endfunction
+
+  task automatic wait_handed(string label);
+    longint start = cyc;
+    while (next_handover < shots.size()) begin
+      @(negedge core_clk);
+      if (cyc - start > 3000) begin
+        fail($sformatf("testbench: %s: shots not handed over", label));
+        return;
+      end
+    end
+  endtask
+
+  // Pausing write of KERNEL_X[4] or a grid clear, on an idle engine (gap 0) or during a stream at the given gap
+  // An idle case may add one shot accepted at edge `shot_edge`. A clear case reads STATUS at the last cycle with
+  // CLEAR_BUSY high or at the first one after it.
+  typedef struct {
+    string label;
+    int gap;
+    int delay;
+    int shot_edge;
+    bit clear;
+    bit sample_after;
+  } landing_plan_t;
+
+  // Fill the fields one by one, because Verilator 5.046 emits C++ that does not compile for a formatted string
+  // inside an assignment pattern
+  function automatic landing_plan_t landing_plan(string label, int gap, int delay, int shot_edge, bit clear, bit sample_after);
+    landing_plan_t plan;
+    plan.label = label;
+    plan.gap = gap;
+    plan.delay = delay;
+    plan.shot_edge = shot_edge;
+    plan.clear = clear;
+    plan.sample_after = sample_after;
+    return plan;
+  endfunction
+
+  task automatic landing_case(input landing_plan_t plan, output int last, output int resume, output int response);
+    bit [9:0] address = plan.clear ? ADDR_CONTROL : ADDR_KERNEL_X + 16;
+    bit [31:0] value = plan.clear ? 32'h1 : next_kernel_value();
+    timed_access_t result;
+    longint transfer;
+    int first;
+    int item;
+    int landing;
+    int boundary;
+
+    drain();
+    // Start the stream at a set phase to the transfer, since issue keeps the phase of its reads
+    if (plan.gap > 0) begin
+      transfer = odd_after(cyc + 40);
+      wait_until(transfer - 30 - plan.delay % 4);
+      stream_start(plan.gap);
+      wait_until(transfer - 6);
+    end else begin
+      transfer = odd_after(cyc + 6);
+    end
+    first = next_handover;
+    item = open_write_event(address, value);
+    fork
+      begin
+        wait_negedge_of(transfer + 2);
+        go_lost();
+        lost_holds++;
+      end
+      if (plan.shot_edge >= 0) begin
+        wait_negedge_of(transfer + plan.shot_edge);
+        offer(random_shot_at(hot_columns[0], hot_rows[0]));
+      end
+      timed_access_at(transfer, 1, address, value, plan.label, result);
+    join
+
+    // Shots at or before edge 2 have been handed over by now
+    last = last_issue_edge(transfer, first);
+    landing = last + 11 > 3 ? last + 11 : 3;
+    expect_timed(plan.label, 1, result, third_axi_edge_after(landing), 0, 0);
+    response = result.rise_edge;
+    if (plan.clear) begin
+      longint end_cycle = transfer + landing + 512;
+      longint sample_cycle = end_cycle % 2 == 1 ? end_cycle + (plan.sample_after ? 2 : 0) : end_cycle + (plan.sample_after ? 1 : -1);
+      clear_landings.push_back(transfer + landing);
+      for (int read = 0; read < 2; read++) begin
+        timed_access_t status;
+        string label = {plan.label, text_if(read == 0, ", STATUS during the clear", ", STATUS at the end of the clear")};
+        timed_access_at(read == 0 ? odd_after(cyc + 4) : sample_cycle - 2, 0, ADDR_STATUS, 0, label, status);
+        expect_timed(label, 0, status, 8, 0, 0);
+        check_status_read(label, '{status.transfer_cycle, status.data});
+
+        // A shot waits through the clear, so that the edge at which issue resumes shows
+        if (read == 0 && plan.gap == 0) offer(random_shot_at(hot_columns[1], hot_rows[1]));
+        if (read == 1)
+          note($sformatf("%s: STATUS for cycle %0d after the landing edge read CLEAR_BUSY %0d", plan.label,
+                         sample_cycle - transfer - landing, status.data[0]));
+      end
+    end
+    if (plan.gap > 0) begin
+      wait_cycles(30);
+      stream_stop();
+    end
+    wait_handed(plan.label);
+
+    boundary = check_landing(plan.label, transfer, first, landing, plan.clear, resume);
+    close_write_event(item, boundary);
+    lost_holds--;
+    advance_model();
+    drain();
+  endtask
+
+  typedef struct {
+    string action;
+    int value;
+  } timing_step_t;
+
+  task automatic run_access_timing();
+    timing_step_t steps[$];
+    landing_plan_t plans[$];
+    bit [15:0] idle_values[9] = '{0, 4, 1, 5, 2, 3, 0, 6, 2};
+    bit [15:0] busy_values[4] = '{1, 0, 5, 2};
+    int shot_edges[5] = '{-1, 0, 1, 2, 3};
+    int busy_gaps[6] = '{2, 2, 4, 4, 4, 4};
+    int clear_gaps[6] = '{2, 2, 4, 4, 4, 4};
+    int clear_delays[6] = '{0, 1, 2, 3, 4, 5};
+    bit shown[string];
+    longint freeze;
+    int last;
+    int resume;
+    int response;
+    int rise;
+
+    // A prescaler of 2 from the first tick puts tick boundaries on every phase of axi_aclk
+    bring_up(2);
+    hot_block(30, 30, 6, 6);
+
+    // TICK on an idle engine, then after prescaler writes
+    repeat (8) steps.push_back('{"tick", 0});
+    foreach (idle_values[i]) begin
+      steps.push_back('{"prescale", idle_values[i]});
+      repeat (3) steps.push_back('{"tick", 0});
+    end
+    steps.push_back('{"prescale", 0});
+
+    // The same with a shot offered every two cycles
+    steps.push_back('{"stream", 0});
+    foreach (busy_values[i]) begin
+      steps.push_back('{"prescale", busy_values[i]});
+      repeat (2) steps.push_back('{"tick", 0});
+      steps.push_back('{"status", 0});
+    end
+    steps.push_back('{"drain", 0});
+
+    // STATUS.IDLE around one shot accepted 14 edges before to 3 edges after the transfer
+    for (int offset = -14; offset <= 3; offset++) steps.push_back('{"idle", offset});
+
+    // Hold the tick for the rest of the run so that the stamps of the shots below are known
+    steps.push_back('{"prescale", 16'hFFFF});
+    steps.push_back('{"tick", 0});
+
+    foreach (steps[i]) begin
+      string figure = $sformatf("access_timing_%s%s_response_edge", text_if(stream_run, "busy_", ""), steps[i].action);
+      case (steps[i].action)
+        "stream": begin
+          stream_start(2);
+          wait_cycles(30);
+        end
+        "drain": begin
+          stream_stop();
+          drain();
+          note("TICK, TICK_PRESCALE and STATUS accesses on the busy engine done");
+        end
+        default: begin
+          timing_step(steps[i].action, steps[i].value, rise);
+          if (!shown.exists(figure) && steps[i].action != "idle") begin
+            shown[figure] = 1;
+            $display("FIGURE %s %0d", figure, rise);
+          end
+        end
+      endcase
+      if (steps[i].action == "prescale" && steps[i].value == 16'hFFFF) begin
+        freeze = prescale_writes[$].transfer + 4;
+        epochs[$].frozen = 1;
+        epochs[$].freeze_cycle = freeze;
+        epochs[$].freeze_tick = modelled_tick(freeze, 3);
+      end
+    end
+    fit_tick_reads();
+    fit_status_reads();
+
+    // Working registers and charged cells
+    program_working_set();
+    write_reg(ADDR_CONTROL, 1);
+    wait_clear_done();
+    charge_hot_cells(2);
+    note("registers programmed and cells charged");
+
+    // Pausing writes on an idle engine with a shot accepted around the transfer, and during traffic at several
+    // phases of the stream, then grid clears likewise, with STATUS read on both sides of their end
+    foreach (shot_edges[i])
+      plans.push_back(landing_plan(text_if(shot_edges[i] < 0, "idle KERNEL_X[4] write",
+                                           $sformatf("idle KERNEL_X[4] write, shot accepted at edge %0d", shot_edges[i])),
+                                   0, 0, shot_edges[i], 0, 0));
+    foreach (busy_gaps[i])
+      plans.push_back(landing_plan($sformatf("busy KERNEL_X[4] write, gap %0d, case %0d", busy_gaps[i], i), busy_gaps[i], i, -1,
+                                   0, 0));
+    for (int i = 0; i < 2; i++) plans.push_back(landing_plan($sformatf("idle grid clear %0d", i), 0, 0, -1, 1, i % 2));
+    foreach (clear_gaps[i])
+      plans.push_back(landing_plan($sformatf("busy grid clear %0d", i), clear_gaps[i], clear_delays[i], -1, 1, i % 2));
+
+    foreach (plans[i]) begin
+      string kind = text_if(plans[i].clear, "clear", "write");
+      string figure;
+      landing_case(plans[i], last, resume, response);
+      if (plans[i].gap > 0) begin
+        note($sformatf("%s: last issue at edge %0d, issue resumed at edge %0d, response at edge %0d", plans[i].label, last,
+                       resume, response));
+        figure = $sformatf("access_timing_busy_%s_last_issue_edge_%s%0d", kind, text_if(last < 0, "minus", ""), last < 0 ? -last : last);
+      end else if (plans[i].shot_edge >= 0) begin
+        figure = $sformatf("access_timing_idle_%s_shot_edge_%0d", kind, plans[i].shot_edge);
+        if (resume < 0) resume = last;
+      end else begin
+        figure = $sformatf("access_timing_idle_%s", kind);
+      end
+      if (!shown.exists(figure)) begin
+        shown[figure] = 1;
+        if (plans[i].shot_edge >= 0) $display("FIGURE %s_issue_edge %0d", figure, resume);
+        else if (resume >= 0) $display("FIGURE %s_resume_edge %0d", figure, resume);
+        $display("FIGURE %s_response_edge %0d", figure, response);
+      end
+    end
+    for (int clear = 0; clear < 2; clear++)
+      for (int issue_edge = 0; issue_edge <= 2; issue_edge++)
+        if (!shown.exists($sformatf("access_timing_busy_%s_last_issue_edge_%0d", text_if(clear, "clear", "write"), issue_edge)))
+          fail($sformatf("testbench: no busy %s case with the last issue at edge %0d", text_if(clear, "clear", "write"), issue_edge));
+
+    // Accesses during a clear: a prescaler write and a read at once, a pausing write after the clear
+    clear_write_case();
+
+    if (cyc - freeze > 60000) fail("testbench: run longer than the held tick lasts");
+  endtask
+
+  task automatic clear_write_case();
+    timed_access_t result;
+    longint clear_transfer;
+    bit [31:0] value = next_kernel_value();
+    int clear_item;
+    int item;
+    int first;
+    int landing;
+    int boundary;
+    int resume;
+
+    string names[4] = '{"grid clear", "TICK_PRESCALE write during a clear", "STATUS read during a clear",
+                        "KERNEL_X[4] write during a clear"};
+
+    drain();
+    first = shots.size();
+    clear_item = open_write_event(ADDR_CONTROL, 1);
+
+    // The clear, a TICK_PRESCALE write and a STATUS read served during it, and a pausing write that lands at the
+    // edge after the clear's last edge, edge 516 from the clear's transfer
+    for (int step = 0; step < 4; step++) begin
+      bit write = step != 2;
+      bit [9:0] address = step == 0 ? ADDR_CONTROL : (step == 1 ? ADDR_TICK_PRESCALE : (step == 2 ? ADDR_STATUS : ADDR_KERNEL_X + 16));
+      bit [31:0] data = step == 0 ? 32'h1 : (step == 1 ? 32'hFFFF : value);
+      string label = names[step];
+      longint transfer = odd_after(cyc + (step == 0 ? 6 : 4));
+      if (step == 3) begin
+        item = open_write_event(address, value);
+        landing = int'(clear_transfer + 3 + 513 - transfer);
+      end
+      fork
+        if (step == 0) begin
+          wait_negedge_of(transfer + 2);
+          go_lost();
+          lost_holds++;
+        end
+        timed_access_at(transfer, write, address, data, label, result);
+      join
+      expect_timed(label, write, result, step == 3 ? third_axi_edge_after(landing) : 8, 0, 0);
+      if (step == 0) begin
+        clear_transfer = transfer;
+        clear_landings.push_back(clear_transfer + 3);
+        for (int k = 2; k < 4; k++) offer(random_shot_at(hot_columns[k], hot_rows[k]));
+      end
+      if (step == 2) check_status_read(label, '{result.transfer_cycle, result.data});
+    end
+
+    wait_handed("KERNEL_X[4] write during a clear");
+    boundary = check_landing("KERNEL_X[4] write during a clear", result.transfer_cycle, first, landing, 0, resume);
+    $display("FIGURE access_timing_write_during_clear_resume_after_clear_landing %0d", resume + result.transfer_cycle - clear_transfer - 3);
+    $display("FIGURE access_timing_write_during_clear_response_after_clear_landing %0d",
+             result.rise_edge + result.transfer_cycle - clear_transfer - 3);
+    close_write_event(clear_item, boundary);
+    close_write_event(item, boundary);
+    lost_holds--;
+    advance_model();
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_cut: core reset at every point from a transfer to its response
+
+  task automatic core_reset_after_transfer(input int core_edge, input real offset, input int cycles);
+    @(timed_transferred);
+    wait_after_edge(core_edge, offset);
+    core_rst_n = 0;
+    placed_fall = $realtime;
+    wait_cycles(cycles);
+    core_rst_n = 1;
+  endtask
+
+  // Judge an access around a core reset that fell at `fall`, given the edge at which the port would capture the
+  // answer and the edge at which the response would rise without the reset. Returns whether it was cut off.
+  function automatic bit check_cut(string label, bit write, timed_access_t result, realtime fall, bit toggle_before,
+                                   int capture, int rise, bit [31:0] data);
+    int first_after = -1;
+    int expected;
+    bit cut;
+    if (result.transfers != 1 || result.rises != 1 || result.responses != 1) begin
+      fail($sformatf("%s: %0d transfers, %0d responses, %0d taken, expected one of each", label, result.transfers,
+                     result.rises, result.responses));
+      return 0;
+    end
+    if (timed_edges.size() <= rise) begin
+      fail($sformatf("testbench: %s: only %0d edges watched", label, timed_edges.size()));
+      return 0;
+    end
+    for (int n = 0; n < timed_edges.size(); n += 2)
+      if (timed_edges[n] > fall) begin
+        first_after = n;
+        break;
+      end
+    cut = fall < timed_edges[rise - 2];
+    if (cut) begin
+      // While the port waits for the answer, a cleared toggle that differs from the one seen before the access is
+      // captured at the first axi_aclk edge after the fall and answered two edges later
+      expected = (toggle_before && first_after >= 4 && first_after <= capture) ? first_after + 4 : first_after + 2;
+      if (result.response != RESP_SLVERR || result.data !== 0 || result.rise_edge != expected)
+        fail($sformatf("%s: core_rst_n fell %0.3f ns after the transfer, before edge %0d, toggle %0d: answered %0d with 0x%08h at edge %0d, expected SLVERR with zero at edge %0d",
+                       label, fall - timed_edges[0], rise - 2, toggle_before, result.response, result.data,
+                       result.rise_edge, expected));
+    end else if (result.response != RESP_OKAY || (!write && result.data !== data) || result.rise_edge != rise) begin
+      fail($sformatf("%s: core_rst_n fell %0.3f ns after the transfer, after edge %0d: answered %0d with 0x%08h at edge %0d, expected OKAY with 0x%08h at edge %0d",
+                     label, fall - timed_edges[0], rise - 2, result.response, result.data, result.rise_edge,
+                     write ? 0 : data, rise));
+    end
+    return cut;
+  endfunction
+
+  // Bring the answer toggle to `toggle` with reads of GRID_SHIFT
+  task automatic set_answer_toggle(input bit toggle);
+    timed_access_t result;
+    while (answers_since_reset % 2 != toggle) begin
+      timed_access(0, ADDR_GRID_SHIFT, 0, "GRID_SHIFT read", result);
+      expect_timed("GRID_SHIFT read", 0, result, 8, 1, registers.read_register(ADDR_GRID_SHIFT));
+    end
+  endtask
+
+  task automatic cut_reads();
+    timed_access_t result;
+    int points = 0;
+    int cuts = 0;
+
+    // Reference without a reset
+    timed_access(1, ADDR_TICK_PRESCALE, 32'h1357, "TICK_PRESCALE write", result);
+    expect_timed("TICK_PRESCALE write", 1, result, 8, 0, 0);
+    void'(registers.write_register(ADDR_TICK_PRESCALE, 32'h1357, 4'hF));
+    timed_access(0, ADDR_TICK_PRESCALE, 0, "TICK_PRESCALE read", result);
+    expect_timed("TICK_PRESCALE read", 0, result, 8, 1, 32'h1357);
+    $display("FIGURE reset_cut_read_response_edge %0d", result.rise_edge);
+
+    for (int i = 0; 0.1 + i < 10 * period_ns; i++) begin
+      real offset = 0.1 + i;
+      bit [31:0] value = 32'h2000 + i;
+      string label = $sformatf("read, core reset %0.1f ns after the transfer", offset);
+      bit toggle;
+
+      // A prescaler value that the reset will change, then the toggle parity for this point
+      timed_access(1, ADDR_TICK_PRESCALE, value, "TICK_PRESCALE write", result);
+      expect_timed("TICK_PRESCALE write", 1, result, 8, 0, 0);
+      void'(registers.write_register(ADDR_TICK_PRESCALE, value, 4'hF));
+      set_answer_toggle(i % 2);
+      toggle = answers_since_reset % 2;
+
+      fork
+        core_reset_after_transfer(0, offset, 4);
+      join_none
+      raw_start(0, ADDR_TICK_PRESCALE, 0);
+      timed_watch(label, 0, 100, result, 12);
+      while (core_rst_n !== 1'b1) @(negedge core_clk);
+      if (check_cut(label, 0, result, placed_fall, toggle, 4, 8, value)) cuts++;
+      points++;
+    end
+    note($sformatf("%0d reads with a core reset from the transfer to the response, %0d cut off", points, cuts));
+    $display("FIGURE reset_cut_read_points %0d", points);
+    $display("FIGURE reset_cut_read_cut_points %0d", cuts);
+    wait_engine_ready();
+  endtask
+
+  // Pausing KERNEL_X[0] write during a stream whose issue edges are odd, so that the last shot ahead of the pause
+  // issues at edge 1, lands at edge 12 and is answered at edge 18
+  task automatic cut_write_point(input string label, input real offset, input bit toggle, output timed_access_t result,
+                                 output bit cut);
+    longint transfer;
+    bit toggle_before;
+    wait_engine_ready();
+    wait_cycles(16);
+    set_answer_toggle(toggle);
+
+    // Shift the stream by an odd number of cycles. A break shorter than five cycles would keep the phase, because
+    // issue condition 3 delays the first shot after it by one edge.
+    for (int attempt = 0; attempt < 4 && (last_issue_cycle % 2 != 0 || cyc - last_issue_cycle > 3); attempt++) begin
+      stream_stop();
+      wait_cycles(8 + attempt % 2);
+      stream_start(2);
+      wait_cycles(12);
+    end
+    toggle_before = answers_since_reset % 2;
+    fork
+      core_reset_after_transfer(0, offset, 4);
+    join_none
+    raw_start(1, ADDR_KERNEL_X, 32'h5A5);
+    transfer = cyc + 2;
+    fork
+      begin
+        wait_negedge_of(transfer + 1);
+        if (last_issue_cycle != transfer - 1 || shots.size() == 0 || shots[$].accept != transfer)
+          fail($sformatf("testbench: %s: no issue at edge -1 (last at %0d) or no shot accepted at edge 0", label,
+                         last_issue_cycle - transfer));
+        wait_negedge_of(transfer + 2);
+        if (core_rst_n === 1'b1) begin
+          go_lost();
+          lost_holds++;
+        end
+      end
+      timed_watch(label, 1, 100, result, 22);
+    join
+    while (core_rst_n !== 1'b1) @(negedge core_clk);
+    if (result.transfer_cycle != transfer)
+      fail($sformatf("testbench: %s transferred at the edge that ends cycle %0d, planned %0d", label, result.transfer_cycle, transfer));
+    cut = check_cut(label, 1, result, placed_fall, toggle_before, 14, 18, 0);
+  endtask
+
+  task automatic cut_writes(input int phase);
+    timed_access_t result;
+    bit cut;
+    int points = 0;
+    int cuts = 0;
+    hot_block(30, 30, 6, 6);
+    stream_start(2);
+
+    // Reference with the reset after the response has been taken
+    cut_write_point("write, core reset after the response", 22 * period_ns, 0, result, cut);
+    $display("FIGURE reset_cut_write_response_edge %0d", result.rise_edge);
+
+    for (int i = 0; 0.1 + i < 20 * period_ns; i++) begin
+      real offset = 0.1 + i;
+      if (phase >= 0 && i % 2 != phase) continue;
+      cut_write_point($sformatf("write, core reset %0.1f ns after the transfer", offset), offset, (i / 2) % 2, result, cut);
+      if (cut) cuts++;
+      points++;
+    end
+    stream_stop();
+    wait_engine_ready();
+    note($sformatf("%0d pausing writes with a core reset from the transfer to the response, %0d cut off", points, cuts));
+    $display("FIGURE reset_cut_write_points %0d", points);
+    $display("FIGURE reset_cut_write_cut_points %0d", cuts);
+  endtask
+
+  task automatic run_reset_cut();
+    string access;
+    int phase = -1;
+    if (!$value$plusargs("access=%s", access)) access = "read";
+    void'($value$plusargs("phase=%d", phase));
+    bring_up(RESET_TICK_PRESCALE);
+    if (access == "read") begin
+      cut_reads();
+    end else if (access == "write") begin
+      cut_writes(phase);
+    end else begin
+      fail($sformatf("unknown access %s", access));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // reset_release: the first access after a reset, and the answer toggle across a core reset
+
+  // Release the later reset port here, and note the first axi_aclk edge after it
+  task automatic note_release();
+    release_time = $realtime;
+    release_edge = -1;
+    fork
+      begin
+        @(posedge axi_aclk);
+        release_edge = $realtime;
+      end
+    join_none
+  endtask
+
+  // The readys may rise first at the fourth axi_aclk edge after the later reset port rises, or at the fifth when the
+  // rise lies within 0.5 ns ahead of an edge
+  int ready_edge_low;
+  int ready_edge_high;
+
+  function automatic int check_ready_edge(string label, realtime ready_rise);
+    int count;
+    bit close;
+    if (ready_rise < 0 || release_edge < 0) begin
+      fail($sformatf("%s: no ready seen after the reset", label));
+      return -1;
+    end
+    count = 1 + $rtoi((ready_rise - release_edge) / (2 * period_ns) + 0.5);
+    close = release_edge - release_time < 0.5;
+    if (count < ready_edge_low) ready_edge_low = count;
+    if (count > ready_edge_high) ready_edge_high = count;
+    if (count < 4 || count > 5 || (count == 5 && !close))
+      fail($sformatf("%s: ready rose at axi_aclk edge %0d after the reset port rose %0.3f ns ahead of an edge, expected edge 4%s",
+                     label, count, release_edge - release_time, text_if(close, " or 5", "")));
+    return count;
+  endfunction
+
+  // A read of GRID_SHIFT, a TICK_PRESCALE write and its read back, offered in the first cycle after a reset
+  task automatic accesses_after_reset(input string label, input bit write_first, input bit [15:0] value);
+    timed_access_t result;
+    for (int j = 0; j < 2; j++) begin
+      bit write = (j == 0) == write_first;
+      string name = $sformatf("%s, %s", label, text_if(write, "TICK_PRESCALE write", "GRID_SHIFT read"));
+      timed_access(write, write ? ADDR_TICK_PRESCALE : ADDR_GRID_SHIFT, value, name, result);
+      expect_timed(name, write, result, 8, !write, registers.read_register(ADDR_GRID_SHIFT));
+      if (j == 0) void'(check_ready_edge(name, result.ready_rise));
+      if (write && result.response == RESP_OKAY) void'(registers.write_register(ADDR_TICK_PRESCALE, value, 4'hF));
+    end
+    timed_access(0, ADDR_TICK_PRESCALE, 0, {label, ", TICK_PRESCALE read back"}, result);
+    expect_timed({label, ", TICK_PRESCALE read back"}, 0, result, 8, 1, registers.read_register(ADDR_TICK_PRESCALE));
+  endtask
+
+  // Core reset with the port idle, the answer toggle at `toggle`
+  task automatic idle_core_reset_case(input real offset, input bit toggle, input bit write_first);
+    string label = $sformatf("idle port, toggle %0d, core reset %0.2f ns after an axi_aclk edge", toggle, offset);
+    set_answer_toggle(toggle);
+    wait_cycles(4);
+    @(posedge axi_aclk);
+    #(offset);
+    core_rst_n = 0;
+    repeat (2) @(posedge axi_aclk);
+    #(5.0);
+    core_rst_n = 1;
+    note_release();
+    accesses_after_reset(label, write_first, 16'h1000 + 16'($rtoi(offset * 100)));
+  endtask
+
+  // Core reset between the edge that captures an answer (edge 4) and the next axi_aclk edge
+  task automatic capture_reset_case(input real offset, input bit toggle, input bit write);
+    timed_access_t result;
+    bit [31:0] value = 32'h0000_0700 + 32'($rtoi(offset * 10));
+    string label = $sformatf("%s, toggle %0d, core reset %0.2f ns after the capture edge",
+                             text_if(write, "TICK_PRESCALE write", "GRID_SHIFT read"), toggle, offset);
+    bit [31:0] expected = registers.read_register(ADDR_GRID_SHIFT);
+    bit toggle_before;
+    set_answer_toggle(toggle);
+    toggle_before = answers_since_reset % 2;
+    fork
+      begin
+        @(timed_transferred);
+        wait_after_edge(4, offset);
+        core_rst_n = 0;
+        placed_fall = $realtime;
+      end
+    join_none
+    raw_start(write, write ? ADDR_TICK_PRESCALE : ADDR_GRID_SHIFT, value);
+    timed_watch(label, write, 100, result, 12);
+
+    // Release once the response has been taken, so that the next access is offered in time
+    @(posedge axi_aclk);
+    #(5.0);
+    core_rst_n = 1;
+    note_release();
+    if (!check_cut(label, write, result, placed_fall, toggle_before, 4, 8, expected))
+      fail($sformatf("testbench: %s: the reset did not cut the access off", label));
+    accesses_after_reset(label, !write, 16'h2000 + 16'($rtoi(offset * 100)));
+  endtask
+
+  // kind 0: core reset alone, 1: AXI reset alone, 2: both released together, 3: the core released one axi_aclk
+  // cycle after the AXI side, 4: the AXI side released one cycle after the core
+  task automatic release_case(input int kind, input real offset);
+    string names[5] = '{"core reset", "AXI reset", "both resets", "core reset released last", "AXI reset released last"};
+    string label = $sformatf("%s, released %0.2f ns after an axi_aclk edge", names[kind], offset);
+    bit core = kind != 1;
+    bit axi = kind != 0;
+    timed_access_t result;
+
+    // Both ports fall 3 ns after an axi_aclk edge, and the master keeps a read offered only through a core reset alone
+    before_axi_edge_negedge();
+    @(posedge axi_aclk);
+    #(3.0);
+    if (core) core_rst_n = 0;
+    if (axi) axi_aresetn = 0;
+    if (!axi) begin
+      s_axi_araddr = ADDR_GRID_SHIFT;
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+    end
+    repeat (3) @(posedge axi_aclk);
+    if (kind == 3) begin
+      #(offset);
+      axi_aresetn = 1;
+      @(posedge axi_aclk);
+    end
+    if (kind == 4) begin
+      #(offset);
+      core_rst_n = 1;
+      @(posedge axi_aclk);
+    end
+    #(offset);
+    core_rst_n = 1;
+    axi_aresetn = 1;
+    note_release();
+    if (axi) raw_start(0, ADDR_GRID_SHIFT, 0);
+    timed_watch(label, 0, 400, result);
+    expect_timed(label, 0, result, 8, 1, registers.read_register(ADDR_GRID_SHIFT));
+    void'(check_ready_edge(label, result.ready_rise));
+  endtask
+
+  task automatic run_reset_release();
+    real cycle_offsets[5] = '{0.1, 4.3, 8.8, 13.1, 17.3};
+    real release_offsets[7] = '{0.02, 3.1, 8.5, 8.75, 12.6, 17.0, 17.37};
+
+    ready_edge_low = 99;
+    ready_edge_high = -1;
+    bring_up(RESET_TICK_PRESCALE);
+    write_reg(ADDR_GRID_SHIFT, 7);
+
+    // Port idle at the core reset, odd toggle first
+    foreach (cycle_offsets[i]) begin
+      idle_core_reset_case(cycle_offsets[i], 1, i % 2);
+      idle_core_reset_case(cycle_offsets[i], 0, (i + 1) % 2);
+    end
+    note("core resets with the port idle done");
+
+    // Core reset between the capture of an answer and the next axi_aclk edge
+    foreach (cycle_offsets[i]) begin
+      capture_reset_case(cycle_offsets[i], 0, i % 2);
+      capture_reset_case(cycle_offsets[i], 1, (i + 1) % 2);
+    end
+    note("core resets after the capture of an answer done");
+
+    // Earliest ready after each kind of reset
+    // GRID_SHIFT is rewritten ahead of the AXI resets alone, so that their reads see a value that a reset would change
+    for (int kind = 0; kind < 5; kind++) begin
+      if (kind == 1) write_reg(ADDR_GRID_SHIFT, 7);
+      foreach (release_offsets[i]) release_case(kind, release_offsets[i]);
+    end
+    note("earliest readys after the resets done");
+    $display("FIGURE reset_release_first_ready_axi_edge_min %0d", ready_edge_low);
+    $display("FIGURE reset_release_first_ready_axi_edge_max %0d", ready_edge_high);
+    wait_engine_ready();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // axi_reset_write: AXI reset alone while a write is performed or lands in the core
+
+  // The write takes effect when the core performs it or lands it at or before the first core_clk edge after
+  // axi_aresetn falls, may at the second, and is dropped after that
+  task automatic axi_reset_write_case(input bit pausing, input int fall_edge, input real offset, output bit landed);
+    bit [9:0] address = pausing ? ADDR_KERNEL_X : ADDR_TICK_PRESCALE;
+    bit [31:0] old_value = registers.read_register(address);
+    bit [31:0] written;
+    bit [31:0] data;
+    int effect = pausing ? 3 : 2;
+    int first_after = fall_edge + 1;
+    string label = $sformatf("%s write, axi_aresetn %0.2f ns after edge %0d", text_if(pausing, "KERNEL_X[0]", "TICK_PRESCALE"), offset, fall_edge);
+    timed_access_t result;
+
+    // Both byte lanes differ between the two values, so a partial write shows
+    if (pausing) written = old_value == 32'h0000_03C5 ? 32'hFFFF_FC3A : 32'h0000_03C5;
+    else written = old_value == 32'h0000_33CC ? 32'h0000_CC33 : 32'h0000_33CC;
+
+    drain();
+    fork
+      begin
+        @(timed_transferred);
+        wait_after_edge(fall_edge, offset);
+        axi_aresetn = 0;
+        placed_fall = $realtime;
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+        wait_cycles(3);
+        axi_aresetn = 1;
+      end
+    join_none
+    raw_start(1, address, written);
+    timed_watch(label, 1, 40, result);
+    while (axi_aresetn !== 1'b1) @(negedge core_clk);
+    if (result.transfers != 1 || result.rises != 0)
+      fail($sformatf("%s: %0d transfers and %0d responses, expected one transfer and no response", label, result.transfers, result.rises));
+
+    read_reg(address, data);
+    landed = data === written;
+    if (!landed && data !== old_value)
+      fail($sformatf("%s: read 0x%08h, neither the old value 0x%08h nor the written 0x%08h", label, data, old_value, written));
+    else if (effect <= first_after && !landed)
+      fail($sformatf("%s: dropped, although it is performed or lands at edge %0d and the first core_clk edge after the fall is edge %0d",
+                     label, effect, first_after));
+    else if (effect >= first_after + 2 && landed)
+      fail($sformatf("%s: took effect, although it is performed or lands at edge %0d, two or more edges after the first core_clk edge after the fall (edge %0d)",
+                     label, effect, first_after));
+    if (landed) record_landed(address, written);
+
+    // Issue is not left paused
+    offer(random_shot_at(20, 20));
+    drain();
+  endtask
+
+  task automatic run_axi_reset_write();
+    real offsets[5] = '{0.02, 2.2, 4.35, 6.5, 8.67};
+    string names[2] = '{"tick_prescale", "kernel_x0"};
+    bit landed;
+    bring_up(RESET_TICK_PRESCALE);
+    foreach (names[kind]) begin
+      int first_landing = -1;
+      for (int fall_edge = 0; fall_edge <= 4; fall_edge++) begin
+        string outcome = "";
+        int count = 0;
+        foreach (offsets[i]) begin
+          axi_reset_write_case(kind == 1, fall_edge, offsets[i], landed);
+          outcome = {outcome, landed ? "L" : "D"};
+          count += landed;
+        end
+        note($sformatf("%s write, axi_aresetn after edge %0d at %0.2f to %0.2f ns: %s (L took effect, D dropped)", names[kind], fall_edge,
+                       offsets[0], offsets[4], outcome));
+        if (count == 5 && first_landing < 0) first_landing = fall_edge;
+        $display("FIGURE axi_reset_write_%s_edge_%0d_landed %0d", names[kind], fall_edge, count);
+      end
+      $display("FIGURE axi_reset_write_%s_first_landing_edge %0d", names[kind], first_landing);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     core_rst_n = 1;
@@ -3201,7 +4367,7 @@ module cec_engine_tb;
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "hazards", "edges", "backpressure", "registers", "aliasing", "decay",
                             "core_reset", "axi_reset", "random", "reset_ready", "axi_reset_pause", "dense",
-                            "busy_runs"})) begin
+                            "busy_runs", "access_timing", "reset_cut", "reset_release", "axi_reset_write"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -3267,6 +4433,7 @@ module cec_engine_tb;
   initial if (selected("registers")) begin
     seed_process();
     run_registers();
+    run_access_timing();
     finish_run();
   end
 
@@ -3286,6 +4453,10 @@ module cec_engine_tb;
     seed_process();
     run_core_reset();
     run_reset_ready();
+    run_reset_release();
+    bring_up(RESET_TICK_PRESCALE);
+    cut_reads();
+    cut_writes(-1);
     finish_run();
   end
 
@@ -3293,6 +4464,7 @@ module cec_engine_tb;
     seed_process();
     run_axi_reset();
     run_axi_reset_pause();
+    run_axi_reset_write();
     finish_run();
   end
 
@@ -3323,6 +4495,30 @@ module cec_engine_tb;
   initial if (selected("busy_runs")) begin
     seed_process();
     run_busy_runs();
+    finish_run();
+  end
+
+  initial if (selected("access_timing")) begin
+    seed_process();
+    run_access_timing();
+    finish_run();
+  end
+
+  initial if (selected("reset_cut")) begin
+    seed_process();
+    run_reset_cut();
+    finish_run();
+  end
+
+  initial if (selected("reset_release")) begin
+    seed_process();
+    run_reset_release();
+    finish_run();
+  end
+
+  initial if (selected("axi_reset_write")) begin
+    seed_process();
+    run_axi_reset_write();
     finish_run();
   end
 
