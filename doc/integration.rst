@@ -241,7 +241,7 @@ Each pulse must meet the minimum reset pulse width of the kit's flip-flops.
 
 ``core_rst_n`` also clears the AXI4-Lite ready flip-flops at once, and the
 AXI4-Lite master must see them low at the next ``axi_aclk`` edge. At slow the
-readys fall up to 2.14 ns after ``core_rst_n`` falls at the pin (placement
+readys fall up to 1.92 ns after ``core_rst_n`` falls at the pin (placement
 estimate, ``scripts/reset_paths.tcl`` on the placed database of
 ``runs/25``), and the AXI4-Lite outputs leave 7.0 ns outside. Assert
 ``core_rst_n`` no later than 8.0 ns after a rising edge of ``axi_aclk`` at
