@@ -32,6 +32,8 @@ register groups then shared repeater chains fed from the tree net of nearest
 predicted arrival, the spread came to 0.576 ns, and a fifth ECO round mended
 the slew that the fourth round's hold buffers cost; that layout signs off
 with ``--release`` and is release 1.1, commit ``f6cd800`` (``runs/24``).
+The RTL after release 1.1 mends the register port's reset crossings and the
+issue rule, and its layout was built to the detailed route (``runs/25``).
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,12 @@ with ``--release`` and is release 1.1, commit ``f6cd800`` (``runs/24``).
      - 0
      - 0 router markers, 0 antenna nets after the clock stage and ECO rounds 4 and 5; sign-off routing, DRC and LVS clean
      - 1,389,299 (91,885 cells)
+   * - 25-mended-reset-and-issue
+     - Keep the read phase at two-edge spacing (with the mended reset crossings and the left-out centre write)
+     - every stage from an empty build folder to the detailed route, and ECO round 1 started; no sign-off run
+     - -0.093 after the tree; -0.204 at global route; -0.627 routed
+     - -1.522 at global route; -4.971 routed
+     - +0.080 (fast) at global route; +0.006 (fast) routed
+     - 0
+     - 4 router markers and 37 antenna nets after the route
+     - 1,389,613 (92,441 cells)

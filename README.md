@@ -22,51 +22,68 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 
 ## Status
 
-Release 1.1 is the signed-off release. The layout of main's flow at
-`f6cd800` gives SIGNOFF PASS in both modes and
-every corner (`runs/24`), and the project's own checks pass: scan shift,
-four-state reset, memory shapes, path margins, views read-back and the
-clock-tree bound, each also seen failing on a bad input. `runs/signoff.csv`
-holds that run's figures, and `signoff run --release` passed on the same
-build (30 passed). That layout is release 1.1; later commits change only
-documents and `runs/`. Against release 1.0:
+Release 1.1 is the signed-off release. Its layout (`f6cd800`, `runs/24`)
+gives SIGNOFF PASS in both modes and every corner, `signoff run --release`
+passed on the same build (30 passed), and the project's own checks pass.
+`runs/signoff.csv` holds that run's figures.
 
-- The tree builder meets the fanout limit and the clock slew itself, and a
-  clock-slew stage on the routed database buffers the kernel lanes' clock
-  gates and feeds far router registers by shared repeater chains (`runs/20`,
-  `runs/23`, `runs/24`). core_clk registers spread over 0.576 ns at slow
-  (mean 2.607 ns), against 1.505 ns (mean 2.883 ns); clock power is 35.35 mW
-  against 21.86 mW.
-- 1.38 nF of decap cells is placed before the detailed route (1.355 nF
-  after the ECO, 75% of the sites that the logic leaves).
-- The timing models hold the derate, count their constraints from the clock
-  ports and carry the block's own arrival at each input's loads; `make
-  views-readback` reads every port group within 0.001 ns of the block at
-  slow, typical and fast.
-- Open: setup margin at global route. Global-route repair aims 0.2 ns above
-  zero but reached -0.277 ns, and the routed extraction read -1.030 ns
-  before the ECO (a gap of 0.753 ns, against 0.763 ns at release 1.0), so
-  the ECO rounds still do most of the closing. The layout was built stage by
-  stage, each stage kept by its inputs' hashes, not from an empty build
-  folder in one run.
+Main carries RTL that mends five faults of release 1.1 and is not yet signed
+off:
 
-DRC density is not checked, and metal fill is left to the chip. The SRAMs
-are black boxes in DRC and LVS.
+- An AXI4-Lite ready could stay high after `core_rst_n` fell, and flip-flops
+  that sampled the asynchronously asserted handshake reset could disagree,
+  so a transfer could be taken in reset, left unanswered or answered without
+  having taken place. The readys are now cleared directly by the handshake
+  reset, and one flip-flop (`link_up`) takes every decision of the port.
+- An AXI reset alone cleared the core end of the register handshake at any
+  point of a core_clk cycle, which could lose or double a shot or stop issue
+  for good. A core_clk copy of `link_up` now clears it at an edge.
+- Shots centred in one cell wrote their bank at every odd edge, and the
+  busy-run rule then held issue (0.47 to 0.49 shots per cycle, latency up
+  to 28 cycles). A shot now leaves out its centre write when the next shot
+  on that cell supersedes it.
+- After a left-out offer, a shot one cycle late moved the reads onto the
+  write edges, and issue stayed three edges apart while shots waited
+  (38.3 Mshot/s, latency 34). Issue now keeps the phase of its reads.
+
+The testbench (twelve runs), coverage and mutant checks pass on that RTL.
+One pattern still misses the rate: a run of shots centred in one bank, each
+on a cell other than the one before (a contact array at a pitch of three
+cells), holds issue for two edges every 18 shots, and its latency grows to
+28 cycles once the intake fills. The specification states this limit of the
+single-port banks. The integration notes add a window in the axi_aclk cycle
+in which `core_rst_n` must fall.
+
+The layout of main's RTL has been built from an empty build folder to the
+detailed route, and its first ECO round has started (`runs/25`). Its global
+route repaired to -0.204 ns and its routed extraction read -0.627 ns before
+the ECO, against -0.277 and -1.030 ns for release 1.1. The remaining ECO
+rounds, the clock-slew stage, the final database, the views, the own checks
+and the sign-off run are still to run, so main has no signed-off layout and
+the layout figures below are release 1.1's. That sign-off run will also be
+the first to judge static IR drop against 1.5% per rail, as the current
+limits file sets. Every ECO round is a stage of the flow that works on the
+routed database it is given, so no script or patch is tied to release 1.1's
+layout.
 
 Dynamic IR drop is not judged by the sign-off run, which checks static drop
 only. The decap's droop figure in the specification is an estimate.
 
+DRC density is not checked, and metal fill is left to the chip. The SRAMs
+are black boxes in DRC and LVS.
+
 ## Targets and measured results
 
-The figures are those of the layout of `runs/24` (commit `f6cd800`), from
-`signoff run signoff/cec_engine.toml -j 8 --record` (SIGNOFF PASS) and the
-project's own checks. Layout figures are extracted with the kit's pattern
-rules. Release 1.0's figures are in `runs/18`.
+The layout figures are those of release 1.1 (`runs/24`, commit `f6cd800`),
+from `signoff run signoff/cec_engine.toml -j 8 --record` (SIGNOFF PASS) and
+the project's own checks, and are extracted with the kit's pattern rules.
+The testbench, coverage and mutant figures are those of main's RTL, from
+the sign-off checks that CI runs. Release 1.0's figures are in `runs/18`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles, bit-exact in all 12 testbench runs | `runs/24` (`f6cd800`) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 99.66% of lines, 99.28% of branches, 28 of 30 (19 of 20) | sign-off checks in CI (`153a416`) |
+| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.111 and 28, a stated limit); bit-exact in all 12 testbench runs | testbench runs `workload` and `backpressure` (`fae682e`) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 100% of lines, 99.66% of branches, 29 of 30 (19 of 20) | sign-off checks in CI (`fae682e`) |
 | core_clk setup | WNS >= 0 at slow, 1.08 V, 125 C | +0.035 ns (bank 1 SRAM address from the router), +1.174 ns typical, +1.749 ns fast | `runs/24` (`f6cd800`) |
 | Hold | WNS >= 0 in every corner and mode | +0.051 ns (fast, both modes) | `runs/24` (`f6cd800`) |
 | Port paths at slow | shot_in 2.785 ns inside, shot_out 3.9 ns and AXI4-Lite 7.0 ns outside | slack +0.177 ns on shot_in_valid, +1.418 ns on shot_out_*, +6.644 ns on s_axi_*; the timing models read the same within 0.001 ns | `runs/24` (`f6cd800`) |
@@ -80,7 +97,7 @@ rules. Release 1.0's figures are in `runs/18`.
 | Scan | eight balanced chains | 8 chains of 875 flip-flops, every bit back in simulation | `runs/24` (`f6cd800`) |
 | Routing | no overflow, clean | 0 overflow, 0 markers and 0 antenna nets after the ECO | `runs/24` (`f6cd800`) |
 | DRC, LVS | clean | clean (862 rules); LVS clean | `runs/24` (`f6cd800`) |
-| Static IR drop | 1.5% per rail (block share of 3%) | 0.27% on VSS, 0.14% on VDD | `runs/24` (`f6cd800`) |
+| Static IR drop | 1.5% per rail (block share of 3%) | 0.27% on VSS, 0.14% on VDD, judged against 3% by that run | `runs/24` (`f6cd800`) |
 | Power | reported | 107.13 mW on the workload (clock 35.35 mW, SRAMs 39.74 mW) | `runs/24` (`f6cd800`) |
 
 ## Tools
@@ -116,5 +133,6 @@ cells of the current flow the detailed route and the ECO rounds took 4 h 19
 min together (`runs/22`), and the clock-slew stage and the fourth and fifth
 ECO rounds another 71 min (`runs/24`): 5 h 31 min from the detailed route to
 the final database, before the sign-off run. The layout of `runs/24` was
-built stage by stage, each stage kept by the hash of its inputs; the current
-flow has not been run from an empty build folder in one go.
+built stage by stage, each stage kept by the hash of its inputs. In
+`runs/25`, on a new machine, the current flow took 58 min from an empty build
+folder to the global route and 71 min for the detailed route.
