@@ -30,9 +30,17 @@ global route       2,038     0 overflow; routed -1.622 ns (TNS -588.4),
                              +0.080 ns
 detailed route     4,275     4 router markers, 37 antenna nets; 44,509
                              decap cells, 1.380 nF
-ECO round 1        running   extracted before the round -0.627 ns (TNS
-                             -4.971), hold +0.006 ns fast, 29 slew
-                             violations
+ECO round 1        3,703     extracted before -0.627 ns (TNS -4.971), hold
+                             +0.006 ns fast, 29 slew violations, 37 antenna
+                             nets; repaired +0.027 ns, 5 drivers upsized and
+                             5 nets split for slew, 432 nets changed;
+                             antenna rounds 36, 1, 0; 1 router marker
+ECO round 2        1,392     extracted before -0.124 ns (TNS -0.374), 4 slew
+                             violations, 0 antenna nets; repaired +0.044 ns,
+                             124 nets changed; 0 markers
+ECO round 3        running   extracted before -0.086 ns (TNS -0.095), hold
+                             +0.051 ns fast, 0 slew violations, 0 antenna
+                             nets
 =================  ========  ===============================================
 
 The worst path after the tree is the table round trip of bank 5
@@ -52,6 +60,9 @@ routed extraction (ns, TNS)            -1.030 (-9.200)     -0.627 (-4.971)
 gap from global route to extraction    0.753 ns            0.423 ns
 detailed route                         5,676 s, 64 markers 4,275 s, 4 markers
 antenna nets after the route           33                  37
+extracted after ECO round 1 (ns)       -0.085              -0.124
+extracted after ECO round 2 (ns)       +0.033              -0.086
+ECO rounds 1 and 2                     6,783 s and 1,494 s 3,703 s and 1,392 s
 =====================================  ==================  ==================
 
 The gap from global route to the extraction fell by 0.33 ns with no change
@@ -83,11 +94,36 @@ readys reach the master in time when ``core_rst_n`` falls no later than
 leave room for the route. The same script on a routed database with its
 parasitics has not been run.
 
+Sign-off checks on the routed database
+--------------------------------------
+
+In a scratch checkout of commit "Record runs/25" whose ``build/flow`` held
+links to this run's ``1_synth.v`` and to ``9_route.odb`` in place of the
+final database, ``signoff run signoff/cec_engine.toml --only ... -j 2``
+gave:
+
+::
+
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  equiv        6 of 6 items passed, 59 s
+    PASS  crossings    6 of 6 items passed, 70 s
+    PASS  placement    3 of 3 items passed, 37 s
+    FAIL  antenna      0 of 1 items passed, 128 s
+    PASS  grid         7 of 7 items passed, 693 s
+    PASS  macros       7 of 7 items passed, 1562 s
+    PASS  routing      6 of 6 items passed, 2704 s
+
+The antenna check failed on the 37 nets that the route left, which ECO round
+1 then mended. The ``ir`` check of the same run had not ended when the
+50-minute limit of the scratch run stopped it, so static IR drop has no
+figure on this layout. None of this is a sign-off of the layout.
+
 Not done
 --------
 
-- ECO rounds 2 to 5, the clock-slew stage, the final database, the GDS, the
-  views, the own checks and the sign-off run, so the mended RTL has no
+- The end of ECO round 3, the clock-slew stage, ECO rounds 4 and 5, the
+  final database, the GDS, the views, the own checks and the sign-off run,
+  so the mended RTL has no
   signed-off layout yet and ``runs/signoff.csv`` still holds release 1.1's
   figures. Static IR drop has not yet been judged against the 1.5% of the
   current limits file.

@@ -54,11 +54,11 @@ cells), holds issue for two edges every 18 shots, and its latency grows to
 single-port banks. The integration notes add a window in the axi_aclk cycle
 in which `core_rst_n` must fall.
 
-The layout of main's RTL has been built from an empty build folder to the
-detailed route, and its first ECO round has started (`runs/25`). Its global
-route repaired to -0.204 ns and its routed extraction read -0.627 ns before
-the ECO, against -0.277 and -1.030 ns for release 1.1. The remaining ECO
-rounds, the clock-slew stage, the final database, the views, the own checks
+The layout of main's RTL has been built from an empty build folder through
+the second ECO round (`runs/25`). Its global route repaired to -0.204 ns,
+its routed extraction read -0.627 ns before the ECO and -0.086 ns after two
+rounds, against -0.277, -1.030 and +0.033 ns for release 1.1. The third ECO
+round and those after it, the clock-slew stage, the final database, the views, the own checks
 and the sign-off run are still to run, so main has no signed-off layout and
 the layout figures below are release 1.1's. That sign-off run will also be
 the first to judge static IR drop against 1.5% per rail, as the current
