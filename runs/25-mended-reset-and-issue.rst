@@ -38,10 +38,15 @@ ECO round 1        3,703     extracted before -0.627 ns (TNS -4.971), hold
 ECO round 2        1,392     extracted before -0.124 ns (TNS -0.374), 4 slew
                              violations, 0 antenna nets; repaired +0.044 ns,
                              124 nets changed; 0 markers
-ECO round 3        running   extracted before -0.086 ns (TNS -0.095), hold
+ECO round 3        1,470     extracted before -0.086 ns (TNS -0.095), hold
                              +0.051 ns fast, 0 slew violations, 0 antenna
-                             nets
+                             nets; repaired +0.009 ns, 44 nets changed; 0
+                             markers, 0 antenna nets
+clock slew         running   started on ECO round 3's database
 =================  ========  ===============================================
+
+ECO round 3's database has not been extracted, so its slack after the
+reroute is not known.
 
 The worst path after the tree is the table round trip of bank 5
 (``captured_word`` to ``selected_factor``), one of the classes that the
@@ -121,8 +126,7 @@ figure on this layout. None of this is a sign-off of the layout.
 Not done
 --------
 
-- The end of ECO round 3, the clock-slew stage, ECO rounds 4 and 5, the
-  final database, the GDS, the views, the own checks and the sign-off run,
+- The clock-slew stage, ECO rounds 4 and 5, the final database, the GDS, the views, the own checks and the sign-off run,
   so the mended RTL has no
   signed-off layout yet and ``runs/signoff.csv`` still holds release 1.1's
   figures. Static IR drop has not yet been judged against the 1.5% of the

@@ -33,7 +33,7 @@ predicted arrival, the spread came to 0.576 ns, and a fifth ECO round mended
 the slew that the fourth round's hold buffers cost; that layout signs off
 with ``--release`` and is release 1.1, commit ``f6cd800`` (``runs/24``).
 The RTL after release 1.1 mends the register port's reset crossings and the
-issue rule, and its layout was built to the second ECO round (``runs/25``).
+issue rule, and its layout was built to the third ECO round (``runs/25``).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ issue rule, and its layout was built to the second ECO round (``runs/25``).
      - 1,389,299 (91,885 cells)
    * - 25-mended-reset-and-issue
      - Keep the read phase at two-edge spacing (with the mended reset crossings and the left-out centre write)
-     - every stage from an empty build folder to ECO round 2, ECO round 3 started; scratch sign-off checks on the routed database; no sign-off run
+     - every stage from an empty build folder to ECO round 3, the clock-slew stage started; scratch sign-off checks on the routed database; no sign-off run
      - -0.093 after the tree; -0.204 at global route; -0.627 routed; -0.124 and -0.086 after ECO rounds 1 and 2
      - -1.522 at global route; -4.971 routed; -0.095 after ECO round 2
      - +0.080 (fast) at global route; +0.006 (fast) routed; +0.051 after ECO round 2

@@ -55,10 +55,10 @@ single-port banks. The integration notes add a window in the axi_aclk cycle
 in which `core_rst_n` must fall.
 
 The layout of main's RTL has been built from an empty build folder through
-the second ECO round (`runs/25`). Its global route repaired to -0.204 ns,
+the third ECO round (`runs/25`). Its global route repaired to -0.204 ns,
 its routed extraction read -0.627 ns before the ECO and -0.086 ns after two
-rounds, against -0.277, -1.030 and +0.033 ns for release 1.1. The third ECO
-round and those after it, the clock-slew stage, the final database, the views, the own checks
+rounds, against -0.277, -1.030 and +0.033 ns for release 1.1. The
+clock-slew stage, ECO rounds 4 and 5, the final database, the views, the own checks
 and the sign-off run are still to run, so main has no signed-off layout and
 the layout figures below are release 1.1's. That sign-off run will also be
 the first to judge static IR drop against 1.5% per rail, as the current
