@@ -45,8 +45,18 @@ all: report
 
 # Flow stages
 
-synth:
-	$(call stage,synth,$(SETUP) flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES),$(FLOW_DIR)/1_synth.v,$(YOSYS) flow/synth.tcl)
+# Synthesis reads only the source list of the design description, so its stamp takes that list
+# alone: a change to the testbench runs there leaves the layout's stages kept.
+SYNTH_FILES := $(FLOW_DIR)/stamps/design_files.json
+
+.PHONY: $(SYNTH_FILES)
+$(SYNTH_FILES):
+	@mkdir -p $(STAMPS)
+	@jq '.files' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(SYNTH_FILES)
+	$(call stage,synth,$(SETUP) flow/synth.tcl flow/abc_delay.script $(SYNTH_FILES) $(RTL_FILES),$(FLOW_DIR)/1_synth.v,$(YOSYS) flow/synth.tcl)
 
 floorplan: synth
 	$(call stage,floorplan,$(STAMPS)/synth.sha256 $(SETUP) flow/floorplan.tcl flow/pins.tcl,$(FLOW_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
