@@ -5,7 +5,7 @@ BACKEND_INPUTS := $(SETUP) flow/backend_common.tcl $(SDC_FILES)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: stitch cts groute route eco2 eco3 clock eco4 eco5 final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
+.PHONY: stitch cts groute route eco2 eco3 clock skew skew2 eco4 eco5 shift final gds views views-readback views-readback-fails path-margins path-margins-fails eco scan-sim scan-sim-fails \
         xprop xprop-fails measure measure-fails layer-rc memories memories-fails
 
 # Scan chains on the legal placement
@@ -55,8 +55,26 @@ eco3: eco2
 clock: eco3
 	$(call stage,clock,$(STAMPS)/eco3.sha256 $(BACKEND_INPUTS) flow/clock_slew.tcl,$(FLOW_DIR)/9_clock.odb,$(OPENROAD) flow/clock_slew.tcl)
 
-eco4: clock
-	$(call eco_round,4,clock,$(FLOW_DIR)/9_clock.odb)
+# Clock skew at slow on the routed database: taps of late gated trees move up their delay chains and
+# early leaves get a buffer, then the timing rounds below mend what the new arrivals move
+skew: clock
+	$(call stage,skew,$(STAMPS)/clock.sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/clock_skew.tcl,$(FLOW_DIR)/9_skew.odb,( \
+	    mkdir -p $(FLOW_DIR)/skew && \
+	    EXTRACT_ODB=$(FLOW_DIR)/9_clock.odb EXTRACT_PREFIX=$(FLOW_DIR)/skew/skew_before $(OPENROAD) flow/extract.tcl && \
+	    $(OPENROAD) flow/clock_skew.tcl ))
+
+# A second round on the first one's extraction: in runs/26 the first left 0.616 ns, since the tap
+# moves took some registers earlier than planned
+skew2: skew
+	$(call stage,skew2,$(STAMPS)/skew.sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/clock_skew.tcl,$(FLOW_DIR)/9_skew2.odb,( \
+	    mkdir -p $(FLOW_DIR)/skew2/skew && \
+	    cp $(FLOW_DIR)/9_skew.odb $(FLOW_DIR)/skew2/9_clock.odb && \
+	    EXTRACT_ODB=$(FLOW_DIR)/9_skew.odb EXTRACT_PREFIX=$(FLOW_DIR)/skew2/skew/skew_before $(OPENROAD) flow/extract.tcl && \
+	    FLOW_DIR=$(FLOW_DIR)/skew2 $(OPENROAD) flow/clock_skew.tcl && \
+	    cp $(FLOW_DIR)/skew2/9_skew.odb $(FLOW_DIR)/9_skew2.odb ))
+
+eco4: skew2
+	$(call eco_round,4,skew2,$(FLOW_DIR)/9_skew2.odb)
 
 # A fifth round mends what the hold buffers of the fourth cost in slew: in runs/24 one of them, on the
 # long net of u_router.at_result[56], took five pins to 0.805 ns at slow (0.75 allowed), which the
@@ -64,9 +82,16 @@ eco4: clock
 eco5: eco4
 	$(call eco_round,5,eco4,$(FLOW_DIR)/9_eco4.odb)
 
+# Hold and removal in scan shift on the routed database
+shift: eco5
+	$(call stage,shift,$(STAMPS)/eco5.sha256 $(BACKEND_INPUTS) flow/extract.tcl flow/shift_eco.tcl,$(FLOW_DIR)/9_shift.odb,( \
+	    mkdir -p $(FLOW_DIR)/shift && \
+	    EXTRACT_ODB=$(FLOW_DIR)/9_eco5.odb EXTRACT_PREFIX=$(FLOW_DIR)/shift/shift_before $(OPENROAD) flow/extract.tcl && \
+	    $(OPENROAD) flow/shift_eco.tcl ))
+
 # Final database, netlist and parasitics for each corner
-final: eco5
-	$(call stage,final,$(STAMPS)/eco5.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
+final: shift
+	$(call stage,final,$(STAMPS)/shift.sha256 $(BACKEND_INPUTS) flow/final.tcl,$(FLOW_DIR)/final.odb,$(OPENROAD) flow/final.tcl)
 
 # Layout with the kit's cell and SRAM layouts merged
 gds: final

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 set ::clock_tree_built 1
-open_stage $flow_dir/9_eco5.odb
+open_stage $flow_dir/9_shift.odb
 file mkdir $flow_dir/reports
 
 # Write the final database, DEF and netlist

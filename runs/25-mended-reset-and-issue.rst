@@ -42,11 +42,21 @@ ECO round 3        1,470     extracted before -0.086 ns (TNS -0.095), hold
                              +0.051 ns fast, 0 slew violations, 0 antenna
                              nets; repaired +0.009 ns, 44 nets changed; 0
                              markers, 0 antenna nets
-clock slew         running   started on ECO round 3's database
+clock slew         904       240 clock pins over 0.130 ns at typical before,
+                             142 buffers on 59 nets, 0 over 0.150 ns after
+                             (worst 0.118 ns); core_clk registers 1.499 to
+                             2.151 ns at typical
+ECO round 4        1,271     extracted before -0.349 ns (TNS -0.396), hold
+                             -0.121 ns fast; 202 nets changed; after +0.052
+                             ns, hold +0.003 ns fast
+ECO round 5        142       nothing to repair, written through
+final, GDS, views  144, 16,
+                   492
 =================  ========  ===============================================
 
-ECO round 3's database has not been extracted, so its slack after the
-reroute is not known.
+ECO round 3's database was not extracted apart, so its slack after the
+reroute is known only through ECO round 4, which read the clock-slew stage's
+database after it.
 
 The worst path after the tree is the table round trip of bank 5
 (``captured_word`` to ``selected_factor``), one of the classes that the
@@ -123,13 +133,42 @@ The antenna check failed on the 37 nets that the route left, which ECO round
 50-minute limit of the scratch run stopped it, so static IR drop has no
 figure on this layout. None of this is a sign-off of the layout.
 
+Sign-off of this layout
+-----------------------
+
+``make signoff`` on this build ran ``signoff run signoff/cec_engine.toml -j 8
+--record`` after the views:
+
+::
+
+    FAIL  electrical   13 of 19 items passed, 346 s
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_axi_aclk/X 16 (at most 8), clkbuf_0_u_corrector.head_clk/X 16 (at most 8)
+    FAIL  slack        41 of 42 items passed, 390 s
+            fail removal/shift/fast_1p32V_m40C: -0.028165 ns (at least 0), core_rst_n to u_axi_handshake_reset.stage2$_DFF_PN0_/RESET_B; 2 of 6993 endpoints miss, by 0.05524 ns in all
+    PASS  ir           2 of 2 items passed, 2053 s
+    PASS  lvs          10 of 10 items passed, 1702 s
+    PASS  drc          3 of 3 items passed, 4381 s
+    SIGNOFF FAIL cec_engine (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The fanout items fail in both modes and every corner. Setup was +0.052 ns
+at slow, static drop 0.12% on VDD and 0.36% on VSS (1.5% allowed), and power
+102.34 mW. The tree builder gave both roots sixteen leaf buffers, already in
+``7_cts.odb``; in release 1.1 the AXI tree had 72 registers and now has 97.
+The removal miss is on a path that only the shift constraints time, where
+``test_mode`` bypasses the reset synchronisers. The clock-tree stage repairs
+it on placement estimates, and no later stage looked at shift again.
+
+``scripts/measure_layout.tcl`` on the clock-slew stage's database, with ECO
+round 4's extraction of it, put the core_clk registers from 2.206 to 3.050
+ns at slow (0.844 ns, mean 2.589 ns), over the 0.6 ns bound of ``make
+measure``. The latest were the gated trees of bank 7, whose buffers sit
+behind long wires, and the earliest the repeater chains that the clock-slew
+stage feeds from higher up the tree. The own checks were not run on this
+layout. ``runs/26`` mends all three.
+
 Not done
 --------
 
-- The clock-slew stage, ECO rounds 4 and 5, the final database, the GDS, the views, the own checks and the sign-off run,
-  so the mended RTL has no
-  signed-off layout yet and ``runs/signoff.csv`` still holds release 1.1's
-  figures. Static IR drop has not yet been judged against the 1.5% of the
-  current limits file.
+- The own checks, on a layout that sign-off had already failed.
 - No layout was timed with delays for the reset races; the testbench drives
   them at zero delay.
