@@ -47,8 +47,17 @@ foreach net [$block getNets] {
     set before_net([$net getName]) [connections $net]
 }
 
-# Repair hold and removal
+# Take the decap cells and fill out, and open the incremental route
+set decaps {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_decap_* $master]} {
+        lappend decaps [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
 remove_fillers
+
+# Repair hold and removal
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 report_stage shift_eco "repaired"
@@ -65,6 +74,39 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+# Put the decap cells back on the sites that are still free
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach decap $decaps {
+    lassign $decap name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr restored
+    }
+}
+global_connect
+puts "shift_eco: [llength $decaps] decap cells before the repair, $restored put back"
+detailed_placement
 check_placement -verbose
 
 # Remove the wires of the nets whose connections changed

@@ -168,17 +168,25 @@ if {![llength [lsearch -all -index 0 $rows core_clk]]} {
     lappend failures "no core_clk latencies"
 }
 
+# Hold the decap to what the floorplan places
+# 1.38 nF is placed before the route, and the repair stages displace some of it for their cells.
+set min_decap_nf 1.30
+if {$decap_ff / 1e6 < $min_decap_nf} {
+    lappend failures [format "decap %.3f nF, under %.2f nF" [expr {$decap_ff / 1e6}] $min_decap_nf]
+}
+
 # Draw the layout
 # The picture is drawn off screen, so it needs no display.
 set picture [file rootname $odb].png
 save_image -resolution 2.0 $picture
 puts "measure: wrote $picture"
 
-# Fail on a tree outside its bounds
+# Fail on a tree or a decap outside its bounds
 foreach failure $failures {
     puts "measure: FAIL $failure"
 }
 if {[llength $failures]} {
-    error "measure: the core_clk tree is outside its bounds"
+    error "measure: the layout is outside its bounds"
 }
-puts [format "measure: PASS core_clk skew and insertion within %.3f and %.3f ns at slow" $max_skew $max_insertion]
+puts [format "measure: PASS core_clk skew and insertion within %.3f and %.3f ns at slow, decap at least %.2f nF" \
+    $max_skew $max_insertion $min_decap_nf]
