@@ -224,11 +224,13 @@ from their buffer. A clock-slew stage on the routed database buffers them
 (``runs/23``, ``runs/24``): each small clock gate drives one buffer for all its
 registers, and far register groups of one gated tree share a repeater chain
 and a hub buffer, fed from the tree net whose predicted arrival lies nearest
-the median register. All clock pins are then within 115 ps at typical, and
-the core_clk registers spread from 2.388 to 2.964 ns at slow (0.576 ns, mean
-2.607 ns) and from 1.070 to 1.387 ns at fast (mean 1.158 ns), within the
-0.6 ns that the flow aims at (``runs/24``). axi_aclk's mean is 2.839 and
-1.230 ns.
+the median register. Two rounds on the slow extraction then balance the
+registers (``runs/26``): a gated tree or leaf that comes late takes its clock
+from higher up its delay chain, and an early leaf gets a buffer ahead of it.
+The core_clk registers of release 1.2 spread from 2.387 to 2.934 ns at slow
+(0.547 ns, mean 2.570 ns) and from 1.038 to 1.418 ns at fast (mean 1.138
+ns), within the 0.6 ns that the flow aims at. axi_aclk's mean is 2.736 and
+1.184 ns.
 
 Resets
 ------
@@ -241,11 +243,14 @@ Each pulse must meet the minimum reset pulse width of the kit's flip-flops.
 
 ``core_rst_n`` also clears the AXI4-Lite ready flip-flops at once, and the
 AXI4-Lite master must see them low at the next ``axi_aclk`` edge. At slow the
-readys fall up to 1.92 ns after ``core_rst_n`` falls at the pin (placement
-estimate, ``scripts/reset_paths.tcl`` on the placed database of
-``runs/25``), and the AXI4-Lite outputs leave 7.0 ns outside. Assert
-``core_rst_n`` no later than 8.0 ns after a rising edge of ``axi_aclk`` at
-the block pins, for example from a flip-flop on ``axi_aclk``. A fall later in
+readys fall up to 2.90 ns after ``core_rst_n`` falls at the pin (1.14 ns at
+fast), and the AXI4-Lite outputs leave 7.0 ns outside. The figures are
+``scripts/reset_paths.tcl``'s on the final database of ``runs/26`` with its
+extraction. 0.68 ns of the slow figure is a delay cell at the ``core_rst_n``
+pin, which holds removal at the AXI handshake synchroniser in scan shift.
+Assert ``core_rst_n`` no later than 7.0 ns after a rising edge of
+``axi_aclk`` at the block pins, for example from a flip-flop on
+``axi_aclk``. A fall later in
 the cycle can let the master take a transfer that the block has already
 dropped, and the master then waits for a response that never comes.
 
@@ -392,7 +397,8 @@ rounds (59 min), and ``make signoff`` added the own checks and the 42-minute
 sign-off run (``runs/19``). With the decap cells of the current flow the
 detailed route took 5,676 s and the three ECO rounds 9,890 s (``runs/22``),
 and the clock-slew stage and the fourth and fifth ECO rounds 1,204 s,
-1,522 s and 1,544 s (``runs/24``).
+1,522 s and 1,544 s (``runs/24``). For release 1.2 the two skew rounds took
+2,104 s and 1,164 s and the shift stage 1,246 s (``runs/26``).
 ``make final`` writes the netlist and the SPEF files in ``build/flow`` and
 ``make gds`` the layout. ``make views`` then copies them and writes the LEF
 abstract, the timing models and the SDC files. ``make memories``,

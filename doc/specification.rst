@@ -768,7 +768,11 @@ Clock tree
 ----------
 
 Both clocks enter on the south edge. The register tree is built with clusters
-of at most eight sinks, the library's fanout limit. The SRAM clock pins are
+of at most eight sinks, the library's fanout limit. Once routed, the tree is
+trimmed on the slow extraction: a clock buffer over the fanout limit gets a
+copy for its further loads, late gated trees take their clock from higher up
+their delay chains, and early leaves get a buffer ahead of them, so that the
+core_clk registers lie within 0.6 ns of each other at slow. The SRAM clock pins are
 tapped about 0.5 ns ahead of the register tree at the slow corner, which adds
 that much to the SRAM read path and takes it from the setup of the SRAM
 inputs, and covers part of the SRAM input hold (0.92 ns on the address and
