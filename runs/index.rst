@@ -265,10 +265,19 @@ issue rule, and its layout was built to the third ECO round (``runs/25``).
      - 1,389,299 (91,885 cells)
    * - 25-mended-reset-and-issue
      - Keep the read phase at two-edge spacing (with the mended reset crossings and the left-out centre write)
-     - every stage from an empty build folder to ECO round 3, the clock-slew stage started; scratch sign-off checks on the routed database; no sign-off run
-     - -0.093 after the tree; -0.204 at global route; -0.627 routed; -0.124 and -0.086 after ECO rounds 1 and 2
-     - -1.522 at global route; -4.971 routed; -0.095 after ECO round 2
-     - +0.080 (fast) at global route; +0.006 (fast) routed; +0.051 after ECO round 2
+     - every stage from an empty build folder to the views; scratch sign-off checks on the routed database; sign-off run (SIGNOFF FAIL: fanout 16 at two clock roots, removal in shift -0.028 ns at fast; 27 passed)
+     - -0.093 after the tree; -0.204 at global route; -0.627 routed; -0.124 and -0.086 after ECO rounds 1 and 2; +0.052 after ECO round 4 and at sign-off
+     - -1.522 at global route; -4.971 routed; -0.095 after ECO round 2; 0 after ECO round 4
+     - +0.080 (fast) at global route; +0.006 (fast) routed; +0.003 (fast) after ECO round 4; removal in shift -0.028 at sign-off
      - 0
-     - 4 router markers and 37 antenna nets after the route; 0 and 0 after ECO round 2
+     - 4 router markers and 37 antenna nets after the route; 0 and 0 after ECO round 2; sign-off routing, DRC and LVS clean
      - 1,389,613 (92,441 cells)
+   * - 26-skew-fanout-and-shift
+     - Keep the decap cells through the shift stage, and bound the decap in make measure
+     - two skew rounds (0.844 to 0.616 to 0.547 ns at slow, two clock roots split for fanout), ECO rounds 4 and 5, shift stage, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (all pass)
+     - +0.021 after ECO round 4; +0.020 final; +0.020 sign-off
+     - 0
+     - +0.041 (fast) after ECO round 4; +0.050 (fast) after the shift stage; +0.050 (fast) func and shift at sign-off
+     - 0
+     - 0 router markers, 0 antenna nets after every stage; sign-off routing, DRC and LVS clean
+     - 1,398,532 (92,787 cells)

@@ -19,16 +19,16 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 |---|---|---|---|---|---|---|
 | 1.0 | `b05e785` | SIGNOFF PASS from `make signoff` and with `--release`, both modes, every corner | +0.044 ns, +0.027 ns | 1.505 ns | 93.67 mW | `runs/18`, `runs/19` |
 | 1.1 | `f6cd800` | SIGNOFF PASS with `--record` and with `--release` on the same build, both modes, every corner; own checks pass | +0.035 ns, +0.051 ns | 0.576 ns | 107.13 mW | `runs/24` |
+| 1.2 | `e1e8358` | SIGNOFF PASS with `--record`, both modes, every corner; own checks pass; `--release` not run | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
 
 ## Status
 
-Release 1.1 is the signed-off release. Its layout (`f6cd800`, `runs/24`)
-gives SIGNOFF PASS in both modes and every corner, `signoff run --release`
-passed on the same build (30 passed), and the project's own checks pass.
+Release 1.2 (`e1e8358`, `runs/25` and `runs/26`) is the signed-off release.
+Its layout gives SIGNOFF PASS in both modes and every corner, with static IR
+drop judged against 1.5% per rail, and the project's own checks pass.
 `runs/signoff.csv` holds that run's figures.
 
-Main carries RTL that mends five faults of release 1.1 and is not yet signed
-off:
+Release 1.2 mends five faults of release 1.1 in the RTL:
 
 - An AXI4-Lite ready could stay high after `core_rst_n` fell, and flip-flops
   that sampled the asynchronously asserted handshake reset could disagree,
@@ -46,25 +46,21 @@ off:
   write edges, and issue stayed three edges apart while shots waited
   (38.3 Mshot/s, latency 34). Issue now keeps the phase of its reads.
 
-The testbench (twelve runs), coverage and mutant checks pass on that RTL.
 One pattern still misses the rate: a run of shots centred in one bank, each
 on a cell other than the one before (a contact array at a pitch of three
 cells), holds issue for two edges every 18 shots, and its latency grows to
 28 cycles once the intake fills. The specification states this limit of the
-single-port banks. The integration notes add a window in the axi_aclk cycle
-in which `core_rst_n` must fall.
+single-port banks. The integration notes give the part of the axi_aclk cycle
+in which `core_rst_n` must fall: no later than 7.0 ns after a rising edge.
 
-The layout of main's RTL has been built from an empty build folder through
-the third ECO round (`runs/25`). Its global route repaired to -0.204 ns,
-its routed extraction read -0.627 ns before the ECO and -0.086 ns after two
-rounds, against -0.277, -1.030 and +0.033 ns for release 1.1. The
-clock-slew stage, ECO rounds 4 and 5, the final database, the views, the own checks
-and the sign-off run are still to run, so main has no signed-off layout and
-the layout figures below are release 1.1's. That sign-off run will also be
-the first to judge static IR drop against 1.5% per rail, as the current
-limits file sets. Every ECO round is a stage of the flow that works on the
-routed database it is given, so no script or patch is tied to release 1.1's
-layout.
+The layout was built from an empty build folder (`runs/25`). Its first
+sign-off run failed on two clock roots with sixteen loads and on removal in
+scan shift, and its registers spread over 0.844 ns at slow. Three stages on
+the routed database mend these (`runs/26`): two rounds that copy clock
+buffers over the fanout limit and balance the tree at slow, and a shift-mode
+hold and removal repair after the last timing round. Every ECO round is a
+stage of the flow that works on the routed database it is given, so no
+script or patch is tied to release 1.1's layout.
 
 Dynamic IR drop is not judged by the sign-off run, which checks static drop
 only. The decap's droop figure in the specification is an estimate.
@@ -74,31 +70,31 @@ are black boxes in DRC and LVS.
 
 ## Targets and measured results
 
-The layout figures are those of release 1.1 (`runs/24`, commit `f6cd800`),
+The layout figures are those of release 1.2 (`runs/26`, commit `e1e8358`),
 from `signoff run signoff/cec_engine.toml -j 8 --record` (SIGNOFF PASS) and
 the project's own checks, and are extracted with the kit's pattern rules.
-The testbench, coverage and mutant figures are those of main's RTL, from
-the sign-off checks that CI runs. Release 1.0's figures are in `runs/18`.
+The testbench, coverage and mutant figures are from the same run. Release
+1.1's figures are in `runs/24` and release 1.0's in `runs/18`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.111 and 28, a stated limit); bit-exact in all 12 testbench runs | testbench runs `workload` and `backpressure` (`fae682e`) |
-| Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 100% of lines, 99.66% of branches, 29 of 30 (19 of 20) | sign-off checks in CI (`fae682e`) |
-| core_clk setup | WNS >= 0 at slow, 1.08 V, 125 C | +0.035 ns (bank 1 SRAM address from the router), +1.174 ns typical, +1.749 ns fast | `runs/24` (`f6cd800`) |
-| Hold | WNS >= 0 in every corner and mode | +0.051 ns (fast, both modes) | `runs/24` (`f6cd800`) |
-| Port paths at slow | shot_in 2.785 ns inside, shot_out 3.9 ns and AXI4-Lite 7.0 ns outside | slack +0.177 ns on shot_in_valid, +1.418 ns on shot_out_*, +6.644 ns on s_axi_*; the timing models read the same within 0.001 ns | `runs/24` (`f6cd800`) |
-| Port registers' clock | within 0.5 ns of the mean | all 681 within 0.162 ns | `runs/24` (`f6cd800`) |
-| core_clk tree | skew 0.6 ns or less at slow, mean insertion at most 2.883 ns | 0.576 ns (2.388 to 2.964 ns), mean 2.607 ns; 0.318 ns at fast | `runs/24` (`f6cd800`) |
-| Slew, capacitance, fanout | Liberty and SDC limits, clock slew 150 ps at typical | worst slew 0.746 ns (limit 0.75), clock slew 115 ps at typical, the rest met | `runs/24` (`f6cd800`) |
-| Decoupling | 2.34 nF derived in the specification, of which 1.38 nF fits and is placed before the route | 1.355 nF after the ECO (43,613 cells, 75.0% of the sites left by the logic) | `runs/24` (`f6cd800`) |
-| Utilisation | 52% of the free core at the floorplan | 51.7% at the frozen outline, 67.3% routed (91,885 cells) | `runs/09` (`f7449ce`), `runs/24` (`f6cd800`) |
-| Cells | about 32,000 (estimate) | 70,464 logic cells at synthesis | `runs/15` (`e7f6ca8`) |
-| SRAMs | nine 512x64, none 1024x32 | nine 512x64, and no 1024x32 in the netlist, LEF list, GDS or views | `runs/24` (`f6cd800`) |
-| Scan | eight balanced chains | 8 chains of 875 flip-flops, every bit back in simulation | `runs/24` (`f6cd800`) |
-| Routing | no overflow, clean | 0 overflow, 0 markers and 0 antenna nets after the ECO | `runs/24` (`f6cd800`) |
-| DRC, LVS | clean | clean (862 rules); LVS clean | `runs/24` (`f6cd800`) |
-| Static IR drop | 1.5% per rail (block share of 3%) | 0.27% on VSS, 0.14% on VDD, judged against 3% by that run | `runs/24` (`f6cd800`) |
-| Power | reported | 107.13 mW on the workload (clock 35.35 mW, SRAMs 39.74 mW) | `runs/24` (`f6cd800`) |
+| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.111 and 28, a stated limit); bit-exact in all 12 testbench runs | testbench runs `workload` and `backpressure` (`runs/26`) |
+| Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 100% of lines, 99.66% of branches, 29 of 30 (19 of 20) | `runs/26` (`e1e8358`) |
+| core_clk setup | WNS >= 0 at slow, 1.08 V, 125 C | +0.020 ns (grid_shift to the router's issue register), +1.331 ns typical, +1.836 ns fast | `runs/26` (`e1e8358`) |
+| Hold | WNS >= 0 in every corner and mode | +0.050 ns (fast, both modes); removal in shift +0.230 ns at fast | `runs/26` (`e1e8358`) |
+| Port paths at slow | shot_in 2.785 ns inside, shot_out 3.9 ns and AXI4-Lite 7.0 ns outside | slack +0.420 ns on shot_in_valid, +1.388 ns on shot_out_*, +7.509 ns on s_axi_*; the timing models read the same within 0.001 ns at every corner | `runs/26` (`e1e8358`) |
+| Port registers' clock | within 0.5 ns of the mean | all 681 core_clk port registers within 0.117 ns, the 63 AXI4-Lite ones within 0.010 ns | `runs/26` (`e1e8358`) |
+| core_clk tree | skew 0.6 ns or less at slow, mean insertion at most 2.883 ns | 0.547 ns (2.387 to 2.934 ns), mean 2.570 ns; 0.380 ns at fast | `runs/26` (`e1e8358`) |
+| Slew, capacitance, fanout | Liberty and SDC limits, clock slew 150 ps at typical | worst slew 0.739 ns (limit 0.75), clock slew 115.5 ps at typical, every clock buffer at fanout 8 or less, the rest met | `runs/26` (`e1e8358`) |
+| Decoupling | 2.34 nF derived in the specification, of which 1.38 nF fits and is placed before the route | 1.352 nF after the repair stages (43,679 cells, 76.0% of the sites left by the logic) | `runs/26` (`e1e8358`) |
+| Utilisation | 52% of the free core at the floorplan | 51.7% at the frozen outline, 67.7% routed (92,787 cells) | `runs/09` (`f7449ce`), `runs/26` (`e1e8358`) |
+| Cells | about 32,000 (estimate) | 71,329 logic cells at synthesis | `runs/25` (`d900939`) |
+| SRAMs | nine 512x64, none 1024x32 | nine 512x64, and no 1024x32 in the netlist, LEF list, GDS or views | `runs/26` (`e1e8358`) |
+| Scan | eight balanced chains | 8 chains of 878 or 879 flip-flops (7,026), every bit back in simulation | `runs/26` (`e1e8358`) |
+| Routing | no overflow, clean | 0 overflow, 0 markers and 0 antenna nets after the repair stages | `runs/26` (`e1e8358`) |
+| DRC, LVS | clean | clean (862 rules); LVS clean | `runs/26` (`e1e8358`) |
+| Static IR drop | 1.5% per rail (block share of 3%) | 0.32% on VSS, 0.12% on VDD | `runs/26` (`e1e8358`) |
+| Power | reported | 102.51 mW on the workload (clock 34.69 mW, SRAMs 36.65 mW) | `runs/26` (`e1e8358`) |
 
 ## Tools
 
@@ -130,9 +126,7 @@ Build times vary from machine to machine and with the flow. In `runs/19`,
 16 min of it to the views, and that record gives each stage's time. Another
 machine of the same kind took 6 h 3 min for the same rebuild. With the decap
 cells of the current flow the detailed route and the ECO rounds took 4 h 19
-min together (`runs/22`), and the clock-slew stage and the fourth and fifth
-ECO rounds another 71 min (`runs/24`): 5 h 31 min from the detailed route to
-the final database, before the sign-off run. The layout of `runs/24` was
-built stage by stage, each stage kept by the hash of its inputs. In
-`runs/25`, on a new machine, the current flow took 58 min from an empty build
-folder to the global route and 71 min for the detailed route.
+min together (`runs/22`). In `runs/25`, on a new machine, the flow took 58
+min from an empty build folder to the global route, 71 min for the detailed
+route and 2 h 39 min from there to the views; the skew and shift stages of
+`runs/26` add about 1 h 15 min, and the sign-off run about 1 h 15 min more.
