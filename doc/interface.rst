@@ -300,7 +300,7 @@ Requests that meet
        stamped only when they issue.
    * - Core reset alone
      - Shot state and registers are lost, the grid is cleared, an accepted
-       AXI4-Lite access that is not yet answered gets SLVERR.
+       AXI4-Lite access that it cuts off gets SLVERR.
    * - AXI reset alone
      - The transaction in progress gets no response. A write that the core
        performs or lands at the first ``core_clk`` edge after ``axi_aresetn``

@@ -453,8 +453,7 @@ A core reset alone (``core_rst_n`` low, ``axi_aresetn`` high):
   edges and the ready flip-flop),
 * takes the AXI4-Lite readys low at once and keeps the register port from
   accepting an address or data until both domains are out of reset. A write
-  or read that the port has accepted and not yet answered is answered with
-  SLVERR (read data zero).
+  or read that it cuts off is answered with SLVERR (read data zero).
 
 An AXI reset alone (``axi_aresetn`` low, ``core_rst_n`` high):
 
