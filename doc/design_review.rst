@@ -154,11 +154,10 @@ of the register port) were reviewed in the same way.
        shot and after every 18 shots from then on, and latency grows until
        the intake buffer fills.
      - serious
-     - None in this memory organisation, because a single-port bank that
-       carries a read and a write at every edge has no edge for the sweep.
-       The specification states the pattern, its cost and how a grid shift
-       avoids it.
-     - ``dense`` (contact array), against the issue rule
+     - Open. The design misses the required rate and latency on this
+       pattern, and ``signoff/pending`` lists the miss.
+     - ``contacts``, against the offered rate and 14 cycles; fails (2.110
+       cycles, latency 28)
    * - With 9 lanes, a shot that arrived one cycle late after a free issue
        slot issued three edges after the shot before it. Its read then fell
        on the centre-write parity, and issue condition 3 held every later

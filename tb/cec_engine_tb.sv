@@ -2680,7 +2680,7 @@ module cec_engine_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // dense: sustained rate on shots packed into one cell and on a raster fill, then a contact array
+  // dense and contacts: sustained rate on one cell, a raster fill, late shots and a contact array
 
   task automatic dense_run(input string name, input bit [63:0] plan[$], input int late_every = 0);
     int first;
@@ -2717,14 +2717,12 @@ module cec_engine_tb;
     if (latency_max > 14) fail($sformatf("%s: latency %0d cycles, more than 14", name, latency_max));
   endtask
 
-  task automatic run_dense();
+  // Register reset values except the decay table, which reads zero and would zero every offset
+  // Entry 0 is below 1.0, so that a cell hit on every other edge settles well below saturation and every
+  // forwarded charge goes through a real multiply.
+  task automatic dense_bring_up();
     int kernel_x[9];
     int kernel_y[9];
-    bit [63:0] plan[$];
-
-    // Register reset values except the decay table, which reads zero and would zero every offset
-    // Entry 0 is below 1.0, so that a cell hit on every other edge settles well below saturation and every
-    // forwarded charge goes through a real multiply.
     bring_up(RESET_TICK_PRESCALE);
     for (int i = 0; i < RESET_EXPIRY_INDEX; i++) write_reg(ADDR_DECAY_TABLE + 10'(4 * i), 32'($rtoi(28672.0 * (0.93 ** i) + 0.5)));
     foreach (kernel_x[k]) begin
@@ -2732,6 +2730,12 @@ module cec_engine_tb;
       kernel_y[k] = int'($urandom_range(128)) - 64;
     end
     program_kernels(kernel_x, kernel_y);
+  endtask
+
+  task automatic run_dense();
+    bit [63:0] plan[$];
+
+    dense_bring_up();
 
     // Centres in cell (40, 40), W and H below 64 units
     for (int i = 0; i < 2000; i++)
@@ -2752,22 +2756,13 @@ module cec_engine_tb;
       plan.push_back(make_record($urandom_range(96 * 1024 - 1), $urandom_range(96 * 1024 - 1), 1 + $urandom_range(62),
                                  1 + $urandom_range(62), $urandom_range(255)));
     dense_run("late", plan, 40);
-    dense_contacts();
   endtask
 
   // Contact array at a pitch of three cells, every centre in bank 0 on a new cell
   task automatic dense_contacts();
     bit [63:0] plan[$];
-    int held[$];
     int columns = 30;
     int rows = 7;
-    int first;
-    int last;
-    int seen_holds[$];
-    int holds = 0;
-    int filled = -1;
-    longint latency_max = 0;
-    longint span;
 
     // Charge one neighbour of every contact, outside bank 0, so that the offsets are not zero
     for (int row = 0; row < rows; row++)
@@ -2785,49 +2780,8 @@ module cec_engine_tb;
     for (int row = 0; row < rows; row++)
       for (int column = 0; column < columns; column++)
         plan.push_back(make_record(registers.origin_x + 3072 * (1 + column) + 512, registers.origin_y + 3072 * (16 + row) + 512, 40, 40, 60));
-    first = shots.size();
-    offer_every_two(plan);
-    drain();
-    last = shots.size() - 1;
-    held = hold_list(plan.size());
-    void'(check_holds("contacts", first, last, held));
-
-    // Latency grows by two cycles at each hold until an acceptance waits for shot_in_ready
-    for (int k = first; k <= last; k++) begin
-      longint latency = shots[k].handover - shots[k].accept;
-      if (held.size() > holds && k - first == held[holds]) begin
-        holds++;
-        if (holds <= 4) $display("FIGURE dense_contacts_hold%0d_latency_cycles %0d", holds, latency);
-      end
-      if (filled < 0 && k > first && shots[k].accept - shots[k - 1].accept > INTERVAL) filled = k - first;
-      if (filled < 0 && latency != 12 + 2 * holds)
-        fail($sformatf("contacts: shot %0d after %0d holds handed over %0d cycles after acceptance, expected %0d", k - first, holds,
-                       latency, 12 + 2 * holds));
-      if (latency > latency_max) latency_max = latency;
-    end
-
-    // Interval from hold to hold, on the holds seen at the output
-    for (int k = first + 1; k <= last; k++)
-      if (shots[k].handover - shots[k - 1].handover > INTERVAL) seen_holds.push_back(k);
-    for (int h = 1; h < seen_holds.size(); h++)
-      if (seen_holds[h] - seen_holds[h - 1] != 18 || shots[seen_holds[h]].handover - shots[seen_holds[h - 1]].handover != 38)
-        fail($sformatf("contacts: shots %0d to %0d issued in %0d edges, expected 18 shots in 38 edges", seen_holds[h - 1] - first,
-                       seen_holds[h] - first - 1, shots[seen_holds[h]].handover - shots[seen_holds[h - 1]].handover));
-    if (seen_holds.size() < 2) begin
-      fail($sformatf("contacts: %0d holds seen, expected %0d", seen_holds.size(), held.size()));
-    end else begin
-      span = shots[seen_holds[$]].handover - shots[seen_holds[0]].handover;
-      $display("FIGURE dense_contacts_interval_cycles %0.3f", real'(span) / real'(seen_holds[$] - seen_holds[0]));
-    end
-    $display("FIGURE dense_contacts_latency_cycles %0d", latency_max);
-    note($sformatf("contacts: %0d shots, %0d holds, intake full from shot %0d", plan.size(), seen_holds.size(), filled));
-
-    // A shot waits one edge and two for each hold, and shots arrive every two edges, so the eight-entry intake
-    // fills after the eighth hold and the latency stops at 12 + 2 * 8 cycles
-    if (held.size() < 9 || filled <= held[7] || filled > held[8])
-      fail($sformatf("contacts: intake full from shot %0d, expected after the eighth hold", filled));
-    if (latency_max != 12 + 2 * 8)
-      fail($sformatf("contacts: worst latency %0d cycles, expected %0d", latency_max, 12 + 2 * 8));
+    note($sformatf("contacts: %0d contacts offered every two cycles", plan.size()));
+    dense_run("contacts", plan);
   endtask
 
   //--------------------------------------------------------------------------
@@ -4367,7 +4321,7 @@ module cec_engine_tb;
     $display("test %s, seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "hazards", "edges", "backpressure", "registers", "aliasing", "decay",
                             "core_reset", "axi_reset", "random", "reset_ready", "axi_reset_pause", "dense",
-                            "busy_runs", "access_timing", "reset_cut", "reset_release", "axi_reset_write"})) begin
+                            "contacts", "busy_runs", "access_timing", "reset_cut", "reset_release", "axi_reset_write"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -4489,6 +4443,14 @@ module cec_engine_tb;
   initial if (selected("dense")) begin
     seed_process();
     run_dense();
+    dense_contacts();
+    finish_run();
+  end
+
+  initial if (selected("contacts")) begin
+    seed_process();
+    dense_bring_up();
+    dense_contacts();
     finish_run();
   end
 

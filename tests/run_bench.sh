@@ -20,6 +20,8 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  # Project run beside the twelve of the sign-off bench
+  "+test=contacts"
 )
 
 # Build with the options of the sign-off bench check, and with the SRAM write probe that sign-off leaves out

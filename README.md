@@ -13,7 +13,7 @@ Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
 ## Releases
 
 Each release is named by its commit. Only a SIGNOFF PASS verdict from the
-`signoff` command counts as signed off.
+`signoff` command, with no row in `signoff/pending`, counts as signed off.
 
 | Release | Commit | Sign-off | Setup, hold | Clock skew at slow | Power | Runs |
 |---|---|---|---|---|---|---|
@@ -23,50 +23,28 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 
 ## Status
 
-Release 1.2 (`e1e8358`, `runs/25` and `runs/26`) is the signed-off release.
-Its layout gives SIGNOFF PASS in both modes and every corner, with static IR
-drop judged against 1.5% per rail, and the project's own checks pass.
-`runs/signoff.csv` holds that run's figures.
+The block is not signed off. Release 1.2 (`e1e8358`) gives SIGNOFF PASS in
+both modes and every corner (`runs/26`, figures in `runs/signoff.csv`), but
+it misses the required shot rate and latency on one pattern, and
+`signoff/pending` lists that miss under the testbench run `contacts`. A run
+of shots centred in one bank, each on a cell other than the one before (a
+contact array at a pitch of three cells), takes 2.110 cycles per shot and
+reaches 28 cycles of latency, because issue condition 6 holds issue to give
+that bank's expiry sweep an edge.
 
-Release 1.2 mends five faults of release 1.1 in the RTL:
+Not run or not judged on release 1.2:
 
-- An AXI4-Lite ready could stay high after `core_rst_n` fell, and flip-flops
-  that sampled the asynchronously asserted handshake reset could disagree,
-  so a transfer could be taken in reset, left unanswered or answered without
-  having taken place. The readys are now cleared directly by the handshake
-  reset, and one flip-flop (`link_up`) takes every decision of the port.
-- An AXI reset alone cleared the core end of the register handshake at any
-  point of a core_clk cycle, which could lose or double a shot or stop issue
-  for good. A core_clk copy of `link_up` now clears it at an edge.
-- Shots centred in one cell wrote their bank at every odd edge, and the
-  busy-run rule then held issue (0.47 to 0.49 shots per cycle, latency up
-  to 28 cycles). A shot now leaves out its centre write when the next shot
-  on that cell supersedes it.
-- After a left-out offer, a shot one cycle late moved the reads onto the
-  write edges, and issue stayed three edges apart while shots waited
-  (38.3 Mshot/s, latency 34). Issue now keeps the phase of its reads.
+- `signoff run --release` was not run on its layout.
+- Dynamic IR drop is not judged by the sign-off run, which checks static
+  drop only. The decap's droop figure in the specification is an estimate.
+- DRC density is not checked, and metal fill is left to the chip. The SRAMs
+  are black boxes in DRC and LVS.
+- The reset races of the register port are simulated without delays.
 
-One pattern still misses the rate: a run of shots centred in one bank, each
-on a cell other than the one before (a contact array at a pitch of three
-cells), holds issue for two edges every 18 shots, and its latency grows to
-28 cycles once the intake fills. The specification states this limit of the
-single-port banks. The integration notes give the part of the axi_aclk cycle
-in which `core_rst_n` must fall: no later than 7.0 ns after a rising edge.
-
-The layout was built from an empty build folder (`runs/25`). Its first
-sign-off run failed on two clock roots with sixteen loads and on removal in
-scan shift, and its registers spread over 0.844 ns at slow. Three stages on
-the routed database mend these (`runs/26`): two rounds that copy clock
-buffers over the fanout limit and balance the tree at slow, and a shift-mode
-hold and removal repair after the last timing round. Every ECO round is a
-stage of the flow that works on the routed database it is given, so no
-script or patch is tied to release 1.1's layout.
-
-Dynamic IR drop is not judged by the sign-off run, which checks static drop
-only. The decap's droop figure in the specification is an estimate.
-
-DRC density is not checked, and metal fill is left to the chip. The SRAMs
-are black boxes in DRC and LVS.
+The integration notes give the part of the axi_aclk cycle in which
+`core_rst_n` must fall: no later than 7.0 ns after a rising edge. Every ECO
+round is a stage of the flow that works on the routed database it is given,
+so no script or patch is tied to one layout.
 
 ## Targets and measured results
 
@@ -78,7 +56,7 @@ The testbench, coverage and mutant figures are from the same run. Release
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.111 and 28, a stated limit); bit-exact in all 12 testbench runs | testbench runs `workload` and `backpressure` (`runs/26`) |
+| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.110 and 28, listed in `signoff/pending`); bit-exact in all 13 testbench runs | testbench runs `workload`, `backpressure` and `contacts` |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 100% of lines, 99.66% of branches, 29 of 30 (19 of 20) | `runs/26` (`e1e8358`) |
 | core_clk setup | WNS >= 0 at slow, 1.08 V, 125 C | +0.020 ns (grid_shift to the router's issue register), +1.331 ns typical, +1.836 ns fast | `runs/26` (`e1e8358`) |
 | Hold | WNS >= 0 in every corner and mode | +0.050 ns (fast, both modes); removal in shift +0.230 ns at fast | `runs/26` (`e1e8358`) |
@@ -109,7 +87,7 @@ from Debian's packages. `make layer-rc` also needs Python 3 with numpy.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/cec_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff` | the checks that continuous integration runs on the RTL (lock, design, testbench, coverage, mutants) |
-| `make bench` | the twelve testbench runs on the RTL, with Verilator |
+| `make bench` | the twelve testbench runs of the sign-off bench and the run `contacts`, on the RTL with Verilator |
 | `make ci-flow`, `make check-floorplan` | the flow through placement with its checks |
 | `make views` | every stage to the hand-off views in `build/flow/views/` |
 | `make signoff` | the views, the own checks, then `signoff run` |
