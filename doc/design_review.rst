@@ -155,7 +155,12 @@ of the register port) were reviewed in the same way.
        the intake buffer fills.
      - serious
      - Open. The design misses the required rate and latency on this
-       pattern, and ``signoff/pending`` lists the miss.
+       pattern, and ``signoff/pending`` lists the miss. A bank with no free
+       edge can neither read nor write the words that the run leaves alone,
+       so an exact fix needs at least one bit per word outside the SRAMs.
+       The fix tried in ``runs/27`` (an expiry map of two bits per word and
+       stamps in 64-tick steps) keeps the rate but adds 13.9% of cell area,
+       which puts the frozen outline at 59.9% utilisation against 52%.
      - ``contacts``, against the offered rate and 14 cycles; fails (2.110
        cycles, latency 28)
    * - With 9 lanes, a shot that arrived one cycle late after a free issue

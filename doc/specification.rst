@@ -316,8 +316,8 @@ bank has no edge left for the sweep. From an idle engine condition 6 holds
 issue for two edges before the 19th shot of the run and again after every
 further 18 shots (18 shots in 38 edges, 54.5 Mshot/s), and the latency of the
 run's shots grows by two cycles at each hold until the intake buffer fills.
-Choose ``GRID_SHIFT`` so that a regular array's pitch is not a multiple of
-three cells to avoid this.
+On such runs the engine therefore misses one shot every two cycles and the
+14-cycle latency bound.
 
 Pipeline
 ~~~~~~~~

@@ -34,6 +34,10 @@ the slew that the fourth round's hold buffers cost; that layout signs off
 with ``--release`` and is release 1.1, commit ``f6cd800`` (``runs/24``).
 The RTL after release 1.1 mends the register port's reset crossings and the
 issue rule, and its layout was built to the third ECO round (``runs/25``).
+Two skew rounds and a shift-mode repair on the routed database closed it as
+release 1.2 (``runs/26``). An expiry map that would keep the rate on a
+contact array at a pitch of three cells did not fit the frozen outline
+(``runs/27``).
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +285,12 @@ issue rule, and its layout was built to the third ECO round (``runs/25``).
      - 0
      - 0 router markers, 0 antenna nets after every stage; sign-off routing, DRC and LVS clean
      - 1,398,532 (92,787 cells)
+   * - 27-expiry-map-trial
+     - Trial patch ``runs/27-expiry-map.patch`` on "Hold the contact array to the required rate and list its miss"
+     - synthesis and floorplan of an expiry map in place of issue condition 6 (59.9% of the free core against 52%; not taken), its testbench (14 runs pass, contact array at 2.000 cycles and latency 12)
+     -
+     -
+     -
+     -
+     -
+     - 1,231,112 with scan flip-flops (synthesis), against 1,080,658

@@ -30,7 +30,11 @@ it misses the required shot rate and latency on one pattern, and
 of shots centred in one bank, each on a cell other than the one before (a
 contact array at a pitch of three cells), takes 2.110 cycles per shot and
 reaches 28 cycles of latency, because issue condition 6 holds issue to give
-that bank's expiry sweep an edge.
+that bank's expiry sweep an edge. An exact fix needs at least one bit per
+word of state outside the SRAMs. The one tried in `runs/27` keeps the rate
+on that pattern but adds 13.9% of cell area, 59.9% utilisation at the frozen
+outline against the 52% target, so it stays out of the design until the
+outline or the memories change.
 
 Not run or not judged on release 1.2:
 
