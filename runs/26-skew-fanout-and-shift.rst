@@ -177,6 +177,28 @@ With 7.0 ns outside, the readys reach the master in time when ``core_rst_n``
 falls no later than 7.49 ns after a rising edge of ``axi_aclk``, and the
 integration notes now ask for 7.0 ns.
 
+Release run
+-----------
+
+Once the contact array had left the sign-off bench for a run of its own
+(commit "Hold the contact array to the required rate and list its miss"),
+``signoff run signoff/cec_engine.toml -j 8 --record`` renewed
+``runs/signoff.csv`` on this layout (SIGNOFF PASS, 29 passed, the same
+slack, IR and power figures), and ``signoff run signoff/cec_engine.toml -j 8
+--release --out build/signoff_release`` then passed on the same build:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2242 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       92 of 92 items passed, 0 s
+    SIGNOFF PASS cec_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules ran in the ``--record`` run (862 rules). A first
+``--release`` run, before the record was renewed, failed only its record
+check on the six contact-array figures that the sign-off bench no longer
+measures.
+
 Not done
 --------
 

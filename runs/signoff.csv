@@ -56,12 +56,6 @@ cec_engine,bench_axi_reset_write_tick_prescale_edge_4_landed,5
 cec_engine,bench_axi_reset_write_tick_prescale_first_landing_edge,1
 cec_engine,bench_dense_cell_interval_cycles,2
 cec_engine,bench_dense_cell_latency_cycles,12
-cec_engine,bench_dense_contacts_hold1_latency_cycles,14
-cec_engine,bench_dense_contacts_hold2_latency_cycles,16
-cec_engine,bench_dense_contacts_hold3_latency_cycles,18
-cec_engine,bench_dense_contacts_hold4_latency_cycles,20
-cec_engine,bench_dense_contacts_interval_cycles,2.111
-cec_engine,bench_dense_contacts_latency_cycles,28
 cec_engine,bench_dense_late_interval_cycles,2.074
 cec_engine,bench_dense_late_latency_cycles,13
 cec_engine,bench_dense_raster_interval_cycles,2

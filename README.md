@@ -19,12 +19,13 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 |---|---|---|---|---|---|---|
 | 1.0 | `b05e785` | SIGNOFF PASS from `make signoff` and with `--release`, both modes, every corner | +0.044 ns, +0.027 ns | 1.505 ns | 93.67 mW | `runs/18`, `runs/19` |
 | 1.1 | `f6cd800` | SIGNOFF PASS with `--record` and with `--release` on the same build, both modes, every corner; own checks pass | +0.035 ns, +0.051 ns | 0.576 ns | 107.13 mW | `runs/24` |
-| 1.2 | `e1e8358` | SIGNOFF PASS with `--record`, both modes, every corner; own checks pass; `--release` not run | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
+| 1.2 | `e1e8358` | SIGNOFF PASS with `--record` and with `--release` on the same layout, both modes, every corner; own checks pass; the contact-array miss in `signoff/pending` | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
 
 ## Status
 
 The block is not signed off. Release 1.2 (`e1e8358`) gives SIGNOFF PASS in
-both modes and every corner (`runs/26`, figures in `runs/signoff.csv`), but
+both modes and every corner, with `--record` and with `--release` (`runs/26`,
+figures in `runs/signoff.csv`), but
 it misses the required shot rate and latency on one pattern, and
 `signoff/pending` lists that miss under the testbench run `contacts`. A run
 of shots centred in one bank, each on a cell other than the one before (a
@@ -36,9 +37,8 @@ on that pattern but adds 13.9% of cell area, 59.9% utilisation at the frozen
 outline against the 52% target, so it stays out of the design until the
 outline or the memories change.
 
-Not run or not judged on release 1.2:
+Not judged on release 1.2:
 
-- `signoff run --release` was not run on its layout.
 - Dynamic IR drop is not judged by the sign-off run, which checks static
   drop only. The decap's droop figure in the specification is an estimate.
 - DRC density is not checked, and metal fill is left to the chip. The SRAMs
