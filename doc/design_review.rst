@@ -78,7 +78,8 @@ of the register port) were reviewed in the same way.
      - serious
      - Latency is defined from input handshake to output handshake with the
        output ready, per queue depth. The 14-cycle bound applies to shots
-       offered at the service rate.
+       offered at the service rate, except on the runs that issue condition 6
+       of the specification holds.
      - ``workload`` (latency figure), ``backpressure`` (per depth)
    * - The shot input pins sat on the far side of an SRAM from the intake, a
        1 mm detour on a 2.3 ns path.

@@ -5,7 +5,8 @@ The charge grid holds 9,216 cells of 32 bits (a 20-bit charge and a 12-bit
 time stamp) in nine banks. The plan put one cell in each word of a 1024x32
 SRAM. The current memory release withdraws that shape, so each bank is one
 RM_IHPSG13_1P_512x64_c2_bm_bist with two cells in each word. Capacity,
-interval and latency are those of the plan, and every word is used. The flow
+interval and latency are those of the plan, except on the runs that issue
+condition 6 of the specification holds, and every word is used. The flow
 takes its memory list from the installed kit without the 1024x32 shape.
 
 Address map

@@ -410,7 +410,8 @@ at ``A + 1``, enters the output buffer at ``A + 11`` and is handed over at
 ``A + 12``, so its latency is 12 cycles with 9 lanes (13 with 6 to 8). A shot
 that waits in the intake buffer is delayed by its issue edge. With shots
 offered at the service rate (one per ``INTERVAL`` cycles) no shot waits, and
-the bound of 14 cycles holds with 9 lanes. A shot that arrives one cycle late
+the bound of 14 cycles holds with 9 lanes, except on the runs that issue
+condition 6 holds (see Issue). A shot that arrives one cycle late
 after a free issue slot waits one cycle for its read phase (condition 3), and
 the shots behind it wait as long, so the bound still holds. A burst that arrives faster than
 the service rate queues, and shot ``j`` of a burst offered every cycle to an
@@ -554,7 +555,8 @@ Lanes
 ``LANES`` sets the number of multiply-accumulate lanes (6 to 9). The 18
 coefficient products of a shot are spread over ``INTERVAL`` cycles. With 9
 lanes a shot is accepted every two cycles (57.5 Mshot/s), and with 6 to 8
-lanes every three (38.3 Mshot/s). The block is built with 9 lanes.
+lanes every three (38.3 Mshot/s), except on the runs that issue condition 6
+holds (see Issue). The block is built with 9 lanes.
 
 Floorplan
 ---------

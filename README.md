@@ -5,8 +5,10 @@ charge that earlier shots left on the mask. It keeps a 96 x 96 grid of charge
 cells in nine 512x64 SRAMs (two cells per word), decays the 3 x 3
 neighbourhood of each shot through a programmable table, adds the shot's own
 charge to the centre cell, and shifts the shot's X and Y by the offsets of two
-programmable kernels. It takes one shot every two cycles at 115 MHz (57.5
-Mshot/s) in IHP SG13G2, with an AXI4-Lite register port at 57.5 MHz.
+programmable kernels. It is built in IHP SG13G2 for 115 MHz, with an
+AXI4-Lite register port at 57.5 MHz, and takes one shot every two cycles
+(57.5 Mshot/s), except on the runs that issue condition 6 holds (see the
+specification's Issue section).
 
 ![Routed layout](runs/route.png)
 
