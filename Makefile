@@ -118,17 +118,22 @@ ci-flow: place check-constraints
 include flow/backend.mk
 
 # Whole sign-off from a clean checkout: every stage to the views, the sign-off command, then the
-# project's own checks of the final layout, netlist and views. The own checks run after the command
-# so that one of them missing its bound still leaves a whole sign-off verdict.
-OWN_CHECKS := scan-sim scan-sim-fails xprop xprop-fails memories memories-fails measure measure-fails \
+# project's own checks of the RTL, final layout, netlist and views. The own checks run after the
+# command so that one of them missing its bound still leaves a whole sign-off verdict.
+OWN_CHECKS := contacts scan-sim scan-sim-fails xprop xprop-fails memories memories-fails measure measure-fails \
     path-margins path-margins-fails views-readback views-readback-fails
 
 signoff: views
 	signoff run signoff/cec_engine.toml -j 8 --record
 	$(MAKE) -k own-checks
 
-.PHONY: own-checks
+.PHONY: own-checks contacts
 own-checks: $(OWN_CHECKS)
+
+# The testbench run contacts on the RTL: a contact array at a pitch of three cells, held to the offered
+# shot interval and to the 14-cycle latency bound
+contacts:
+	BENCH_OUT=build/contacts tests/run_bench.sh "+test=contacts"
 
 # Simulation
 

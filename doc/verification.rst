@@ -24,7 +24,8 @@ sign-off's Verilator options and run every entry. The sign-off bench takes
 twelve runs at most, so some runs hold two tests, each from its own reset and
 bring-up, and every test can also be run alone by its name. ``make bench``
 runs ``contacts`` as a thirteenth run of its own, which the sign-off bench
-leaves out. The times are
+leaves out; ``make contacts`` runs it alone as one of the project checks of
+``make signoff``. The times are
 those of one run on the RTL at commit "Test the access timing and every
 reset point of an access".
 
@@ -217,6 +218,13 @@ Project checks
    * - Check
      - What it does
      - Seen to fail
+   * - ``make contacts``
+     - the testbench run ``contacts`` on the RTL, in its own build folder,
+       held to the offered shot interval and to 14 cycles of latency;
+       ``make signoff`` runs it after the sign-off command
+     - fails on the current RTL (2.110 cycles, latency 28, the miss listed
+       in ``signoff/pending``); passes on the RTL of the expiry-map trial in
+       ``runs/27`` (2.000 cycles, latency 12)
    * - ``make check-floorplan``
      - utilisation, SRAM rows, orientations and halos, pin sides, supply
        pins on TopMetal1, routing layers, every flip-flop a scan flip-flop,

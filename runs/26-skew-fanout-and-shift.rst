@@ -199,6 +199,29 @@ The kit's extra DRC rules ran in the ``--record`` run (862 rules). A first
 check on the six contact-array figures that the sign-off bench no longer
 measures.
 
+Own checks with the contact array
+---------------------------------
+
+Commit "Run the contact array as an own check of make signoff" made the
+testbench run ``contacts`` the own check ``make contacts``, which
+``make signoff`` runs after the sign-off command with the checks of the final
+netlist, layout and views. ``make -k own-checks`` on this layout (every stage
+kept, its inputs unchanged) exited 2, failing on ``contacts`` alone:
+
+::
+
+    test=contacts            FAIL    0.10 s  [2637] ERROR contacts: shot interval 2.110 cycles, more than the 2.000 at which shots are offered
+    FIGURE dense_contacts_interval_cycles 2.110
+    FIGURE dense_contacts_latency_cycles 28
+    make: *** [Makefile:136: contacts] Error 1
+
+The other twelve passed, each ``-fails`` twin failing on its bad input:
+``scan-sim`` (SCAN PASS), ``xprop`` (XPROP PASS), ``memories`` (6 of 6
+items), ``measure`` (skew and insertion within 0.600 and 2.883 ns at slow,
+decap 1.352 nF), ``path-margins`` (setup WNS +0.020 ns at slow) and
+``views-readback`` (every port group within 0.002 ns better and 0.05 ns
+worse than the block at each corner).
+
 Not done
 --------
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Testbench runs on the RTL
+# With no arguments it builds in build/bench and runs every entry below; with arguments it runs those
+# runs alone (each one plusarg string, "+test=contacts" for example), and BENCH_OUT names its folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 period_ns=8.695
 runs=(
@@ -20,9 +22,12 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
-  # Project run beside the twelve of the sign-off bench
+  # Project run beside the twelve of the sign-off bench, and the own check contacts of make signoff
   "+test=contacts"
 )
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
 
 # Build with the options of the sign-off bench check, and with the SRAM write probe that sign-off leaves out
 echo "building the testbench in $out"

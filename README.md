@@ -21,15 +21,17 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 |---|---|---|---|---|---|---|
 | 1.0 | `b05e785` | SIGNOFF PASS from `make signoff` and with `--release`, both modes, every corner | +0.044 ns, +0.027 ns | 1.505 ns | 93.67 mW | `runs/18`, `runs/19` |
 | 1.1 | `f6cd800` | SIGNOFF PASS with `--record` and with `--release` on the same build, both modes, every corner; own checks pass | +0.035 ns, +0.051 ns | 0.576 ns | 107.13 mW | `runs/24` |
-| 1.2 | `e1e8358` | SIGNOFF PASS with `--record` and with `--release` on the same layout, both modes, every corner; own checks pass; the contact-array miss in `signoff/pending` | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
+| 1.2 | `e1e8358` | SIGNOFF PASS with `--record` and with `--release` on the same layout, both modes, every corner; own checks: `contacts` fails (2.110 cycles, latency 28, listed in `signoff/pending`), the other twelve pass | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
 
 ## Status
 
 The block is not signed off. Release 1.2 (`e1e8358`) gives SIGNOFF PASS in
 both modes and every corner, with `--record` and with `--release` (`runs/26`,
 figures in `runs/signoff.csv`), but
-it misses the required shot rate and latency on one pattern, and
-`signoff/pending` lists that miss under the testbench run `contacts`. A run
+it misses the required shot rate and latency on one pattern. The own check
+`make contacts` (the testbench run `contacts`), which `make signoff` runs
+after the sign-off command, fails on it, and `signoff/pending` lists the miss
+under the key `contacts`. A run
 of shots centred in one bank, each on a cell other than the one before (a
 contact array at a pitch of three cells), takes 2.110 cycles per shot and
 reaches 28 cycles of latency, because issue condition 6 holds issue to give
@@ -62,7 +64,7 @@ The testbench, coverage and mutant figures are from the same run. Release
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.110 and 28, listed in `signoff/pending`); bit-exact in all 13 testbench runs | testbench runs `workload`, `backpressure` and `contacts` |
+| Shot interval, latency | 2.0 cycles sustained, at most 14 cycles | 2.000 and 12 cycles on the workload, one cell and a raster; 2.074 (the source's own rate) and 13 with late shots; not met on a contact array at a pitch of three cells (2.110 and 28, listed in `signoff/pending`); bit-exact in all 13 testbench runs | testbench runs `workload`, `backpressure` and `contacts` (own check `make contacts`) |
 | Coverage, mutants | 90% of lines and branches, 26 of 30 mutants (14 of 20 in control) | 100% of lines, 99.66% of branches, 29 of 30 (19 of 20) | `runs/26` (`e1e8358`) |
 | core_clk setup | WNS >= 0 at slow, 1.08 V, 125 C | +0.020 ns (grid_shift to the router's issue register), +1.331 ns typical, +1.836 ns fast | `runs/26` (`e1e8358`) |
 | Hold | WNS >= 0 in every corner and mode | +0.050 ns (fast, both modes); removal in shift +0.230 ns at fast | `runs/26` (`e1e8358`) |
@@ -96,7 +98,8 @@ from Debian's packages. `make layer-rc` also needs Python 3 with numpy.
 | `make bench` | the twelve testbench runs of the sign-off bench and the run `contacts`, on the RTL with Verilator |
 | `make ci-flow`, `make check-floorplan` | the flow through placement with its checks |
 | `make views` | every stage to the hand-off views in `build/flow/views/` |
-| `make signoff` | the views, the own checks, then `signoff run` |
+| `make contacts` | the testbench run `contacts` alone, the own check that fails while the contact-array miss stands |
+| `make signoff` | the views, `signoff run --record`, then the own checks (`contacts` and the checks of the final netlist, layout and views); it fails while any of them fails |
 | `bash .ci/run` | the whole continuous-integration run |
 
 The project keeps no stimulus files. The testbench `cec_engine_tb` (in `tb/`)
