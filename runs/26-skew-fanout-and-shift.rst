@@ -205,15 +205,20 @@ Own checks with the contact array
 Commit "Run the contact array as an own check of make signoff" made the
 testbench run ``contacts`` the own check ``make contacts``, which
 ``make signoff`` runs after the sign-off command with the checks of the final
-netlist, layout and views. ``make -k own-checks`` on this layout (every stage
-kept, its inputs unchanged) exited 2, failing on ``contacts`` alone:
+netlist, layout and views. ``make signoff`` on this layout (every stage kept,
+its inputs unchanged) gave SIGNOFF PASS from the command (29 passed, DRC
+3,964 s, ``runs/signoff.csv`` unchanged), then failed on ``contacts`` alone
+among the own checks and exited 2 (lines of its log):
 
 ::
 
-    test=contacts            FAIL    0.10 s  [2637] ERROR contacts: shot interval 2.110 cycles, more than the 2.000 at which shots are offered
+    SIGNOFF PASS cec_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make -k own-checks
+    test=contacts            FAIL    0.09 s  [2637] ERROR contacts: shot interval 2.110 cycles, more than the 2.000 at which shots are offered
     FIGURE dense_contacts_interval_cycles 2.110
     FIGURE dense_contacts_latency_cycles 28
-    make: *** [Makefile:136: contacts] Error 1
+    make[1]: *** [Makefile:136: contacts] Error 1
+    make: *** [Makefile:128: signoff] Error 2
 
 The other twelve passed, each ``-fails`` twin failing on its bad input:
 ``scan-sim`` (SCAN PASS), ``xprop`` (XPROP PASS), ``memories`` (6 of 6

@@ -278,7 +278,7 @@ contact array at a pitch of three cells did not fit the frozen outline
      - 1,389,613 (92,441 cells)
    * - 26-skew-fanout-and-shift
      - Keep the decap cells through the shift stage, and bound the decap in make measure
-     - two skew rounds (0.844 to 0.616 to 0.547 ns at slow, two clock roots split for fanout), ECO rounds 4 and 5, shift stage, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (all pass); later ``--record`` (SIGNOFF PASS, 29 passed) and ``--release`` (SIGNOFF PASS, 30 passed) with the contact array out of the sign-off bench; own checks again with ``contacts`` (fails, the listed miss; the other twelve pass)
+     - two skew rounds (0.844 to 0.616 to 0.547 ns at slow, two clock roots split for fanout), ECO rounds 4 and 5, shift stage, final, views, sign-off run (SIGNOFF PASS, 29 passed), own checks (all pass); later ``--record`` (SIGNOFF PASS, 29 passed) and ``--release`` (SIGNOFF PASS, 30 passed) with the contact array out of the sign-off bench; ``make signoff`` with ``contacts`` among the own checks (command SIGNOFF PASS, 29 passed; ``contacts`` fails, the listed miss; the other twelve pass; exit 2)
      - +0.021 after ECO round 4; +0.020 final; +0.020 sign-off
      - 0
      - +0.041 (fast) after ECO round 4; +0.050 (fast) after the shift stage; +0.050 (fast) func and shift at sign-off

@@ -21,7 +21,7 @@ Each release is named by its commit. Only a SIGNOFF PASS verdict from the
 |---|---|---|---|---|---|---|
 | 1.0 | `b05e785` | SIGNOFF PASS from `make signoff` and with `--release`, both modes, every corner | +0.044 ns, +0.027 ns | 1.505 ns | 93.67 mW | `runs/18`, `runs/19` |
 | 1.1 | `f6cd800` | SIGNOFF PASS with `--record` and with `--release` on the same build, both modes, every corner; own checks pass | +0.035 ns, +0.051 ns | 0.576 ns | 107.13 mW | `runs/24` |
-| 1.2 | `e1e8358` | SIGNOFF PASS with `--record` and with `--release` on the same layout, both modes, every corner; own checks: `contacts` fails (2.110 cycles, latency 28, listed in `signoff/pending`), the other twelve pass | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
+| 1.2 | `e1e8358` | SIGNOFF PASS with `--record` and with `--release` on the same layout, both modes, every corner; own checks: `contacts` fails (2.110 cycles, latency 28, listed in `signoff/pending`), the other twelve pass, so `make signoff` fails | +0.020 ns, +0.050 ns | 0.547 ns | 102.51 mW | `runs/25`, `runs/26` |
 
 ## Status
 
